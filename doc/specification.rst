@@ -1,0 +1,814 @@
+========================================
+Specification of the k-mer search engine
+========================================
+
+The k-mer search engine (KSE) classifies DNA reads against one target panel.
+It takes reads as 2-bit bases on a 64-bit AXI4-Stream, cuts each read into
+16-base k-mers, and sends every k-mer through a two-stage radix-4 butterfly to
+one of 16 sub-banks. The sub-bank looks the k-mer up in a hashed table and, on
+a hit, counts it for the read and the target class it belongs to. When a read
+ends, its counters are read out, summed over all sub-banks, and 16 scores leave
+on a second 64-bit AXI4-Stream. An accelerator carries eight such engines, each
+fed its own reads.
+
+We build the engine in ASAP7 at 1.1 GHz as a top level ``kse_top`` with one
+fabric partition ``kse_fabric`` and four identical bank partitions
+``kse_bank``. It has about 116,000 cells and 48 SRAM macros. The idea of
+routing a k-mer on one programmed base position per stage, with one shared
+position for the first stage, comes from "NP-CAM: Efficient and Scalable DNA
+Classification using a NoC-Partitioned CAM Architecture", sections III-C and
+III-D, and the router with input buffers, round-robin arbitration, credits and
+a reverse reduction path from its section IV-B. Our sub-banks use hashed SRAM
+where that paper uses CAM (its section IV-C).
+
+The ports, registers and transfer rules are given in the port and register
+interface document.
+
+Data flow
+=========
+
+A read enters the top on ``s_axis_``. The intake gives its first beat a tag
+(one of 32) and hands every beat as a work unit to one of 16 extractor lanes.
+Each lane offers one k-mer a cycle to the fabric. Four stage-one routers in the
+fabric send each k-mer to one of the four banks, and the stage-two router in
+the bank sends it on to one of four sub-banks. The sub-bank reports every k-mer
+it has finished, hit or miss, to the tag tracker in the top. Once all k-mers of
+a read are finished, the tracker drains the read's counters back through the
+banks and the fabric, and the result output sends four beats on ``m_axis_``.
+
+.. table:: Units
+
+   ===========================  ======  ============================================
+   Unit                         Level   Job
+   ===========================  ======  ============================================
+   Read intake                  top     AXI4-Stream slave, tag allocation, one work
+                                        unit per beat
+   Extractor lanes (16)         top     an active and a pending work unit each, one
+                                        base shifted and one k-mer offered a cycle
+   Tag tracker                  top     k-mers issued and completed per tag, drains
+                                        in intake order
+   Result output                top     inserts the read's k-mer count and drives
+                                        ``m_axis_``
+   APB slave and configuration  top     APB on ``pclk``, one handshake crossing into
+                                        ``clk``, configuration requests
+   Stage-one routers (4)        fabric  4x4 routers on base position P1
+   Score join                   fabric  sums the four banks' result beats
+   Stage-two router             bank    one 4x4 router on base position P2[b]
+   Sub-banks (4)                bank    hash, lookup in two 256x64 SRAMs, counters
+                                        in one 128x64 two-port SRAM, drain
+   Bank join                    bank    sums the four sub-banks' result beats
+   ===========================  ======  ============================================
+
+A lane runs on its own, so contention stalls only the lanes that meet it.
+
+Reads
+=====
+
+A base is coded in two bits.
+
+.. table:: Base code
+
+   ====  =  =  =  =
+   Base  A  C  G  T
+   ====  =  =  =  =
+   Code  0  1  2  3
+   ====  =  =  =  =
+
+A beat carries up to 32 bases. Base i of the beat sits in
+``s_axis_tdata[2i+1:2i]``, and base 0 is the earliest in read order.
+``s_axis_tuser[4:0]`` gives the number of valid bases in the beat minus one,
+and the valid bases are always the low ones (bases 0 to n-1). ``s_axis_tlast``
+marks the read's last beat. Every beat of a read except its last must carry 32
+bases, because a lane builds the first k-mers of a beat from the last 15 bases
+of the previous beat. The engine does not check this. If a sender breaks it,
+the counts below still hold, but the k-mers that span the short beat are not
+defined.
+
+A k-mer is 16 consecutive bases, packed the same way, so ``kmer[2i+1:2i]``
+is base i of the k-mer and base 0 is its earliest base. The first k-mer of a read
+is therefore bits [31:0] of its first beat.
+
+A first beat of n valid bases yields max(0, n - 15) k-mers, and every later
+beat yields n, one ending on each of its bases. A read of L bases thus yields
+max(0, L - 15) k-mers. The read's last k-mer carries the final flag, and a read
+with no k-mer has no final flag but still gets a result of zeros in its turn.
+
+.. table:: K-mers per read
+
+   =====  ===================  ==================  ======  ============================
+   Bases  Beats (valid bases)  K-mers per beat     K-mers  Final k-mer (read positions)
+   =====  ===================  ==================  ======  ============================
+   1      1                    0                   0       none
+   15     15                   0                   0       none
+   16     16                   1                   1       0 to 15
+   17     17                   2                   2       1 to 16
+   20     20                   5                   5       4 to 19
+   32     32                   17                  17      16 to 31
+   33     32, 1                17, 1               18      17 to 32
+   48     32, 16               17, 16              33      32 to 47
+   150    32, 32, 32, 32, 22   17, 32, 32, 32, 22  135     134 to 149
+   =====  ===================  ==================  ======  ============================
+
+The 150-base read is our workload. Its last beat has ``s_axis_tuser`` = 21.
+
+Flits and routing
+=================
+
+A forward flit is 38 bits (``kse_pkg::flit_t``).
+
+.. table:: Flit
+
+   =======  ============================================
+   Bits     Field
+   =======  ============================================
+   [31:0]   ``kmer``
+   [36:32]  ``tag``
+   [37]     ``final_kmer``, set on the read's last k-mer
+   =======  ============================================
+
+In revision 1 the final flag is carried and stored in every buffer entry but
+does not change any decision. It is there so that the revision-2 change
+described below touches only allocator logic, and its flops are kept through
+synthesis for that reason.
+
+Stage one routes on the base at position P1 (0 to 15), one register shared by
+all four stage-one routers. The output port is the code of that base, and it is
+also the bank index. Stage two in bank b routes on the base at P2[b], and its
+output port is the sub-bank index. P2[b] equal to P1 is refused at
+configuration, because that base would then carry no information at stage two.
+
+Lane i feeds stage-one router i/4 at input i%4. Output b of stage-one router r
+feeds input r of bank b, which appears on the fabric's ``fwd_`` ports at index
+4b+r.
+
+As an example, take the k-mer GATTACACGTCAGGTA (read order), which packs to
+``kmer`` = 0x3A1E44F2, with P1 = 5 and P2[1] = 11. Base 5 is C, so the k-mer
+goes to bank 1. Base 11 is A, so bank 1 sends it to sub-bank 0. If lane 6 sent
+it, it entered stage-one router 1 at input 2, left on output 1, and reached
+bank 1 at input 1 (``fwd_`` index 5).
+
+Routers
+=======
+
+All eight routers, four in the fabric and one in each bank, are the module
+``kse_router``. Each input port has ``BUFFER_DEPTH`` entries. The route is
+computed when a flit is written into the buffer, so the allocator sees only
+stored requests. An input
+requests every output for which it holds at least one flit, and when it is
+granted an output it sends its oldest flit for that output. The buffer is
+therefore not a FIFO, and a flit for a free output never waits behind one for
+a busy output. A flit written at edge N is in the output register at edge N+1
+at the earliest.
+
+A request of input i for output o is qualified in stage one when the router
+holds a credit for o (counted below), and in stage two when ``out_block[o]`` is
+low. The allocator is a 4x4 wavefront allocator. The cells of the priority
+diagonal d, which are (i, (i+d) mod 4), are tried first, then the next
+diagonals in turn, and a cell is granted when it is qualified and its row and
+column are still free. The result is a maximal matching in one cycle.
+
+The diagonal advances only after every stored request on it has been granted
+once. Each router keeps a four-bit mask of the diagonal's cells. A cell is
+marked when it is granted or when its input holds no flit for its output, and
+when all four are marked the diagonal moves on by one and the mask clears. The
+rule counts stored requests, not qualified ones. A cell whose output has no
+credit therefore holds the diagonal until the credit returns and then wins.
+We need the rule because a diagonal that advances every cycle can lock to a
+credit that returns every fourth cycle. On a low-complexity read, for example
+all A, every k-mer goes to one sub-bank, the credit of each stage-one output to
+that bank returns every fourth cycle, and it always finds the diagonal in the
+same place, so one lane of each router is served and three starve.
+
+Flow control is by credits. Stage one keeps a counter per output that starts
+at ``BUFFER_DEPTH``, the depth of the bank input buffer behind it. A grant
+takes a credit, and a pulse on ``fwd_credit`` gives one back. The bank drives
+the pulse from a flop in the cycle after the entry was dequeued, and the
+fabric's allocator uses it in the cycle it arrives, so a credit arriving in a
+cycle can be granted in that same cycle. ``fwd_credit`` is the one partition
+input that enters logic without a flop. It has a budget at both ends and short
+wires by floorplan, both derived below. Stage two has no credit counters,
+because the sub-bank input register takes a k-mer in every cycle except those
+it blocks. Lanes keep a credit counter each in the top, starting at
+``BUFFER_DEPTH``, fed by ``lane_credit`` through a capture flop.
+
+The router also gives out ``final_pending[4i+o]``, a registered bit that is 1
+when the oldest flit of input i for output o is final. Revision 1 computes it
+and does not use it, so that the revision-2 qualifier needs no new flops on a
+frozen layout.
+
+.. table:: Router ports (``kse_router``)
+
+   ===========================  ===  =======  =========================================
+   Port                         Dir  Width    Use
+   ===========================  ===  =======  =========================================
+   ``clk``, ``rst_n``           in   1        clock and synchronous reset
+   ``position``                 in   4        routing base position
+   ``in_valid``, ``in_flit``    in   4, 4x38  flits from upstream
+   ``in_credit``                out  4        credit upstream, from a flop, the cycle
+                                              after a dequeue
+   ``out_valid``, ``out_flit``  out  4, 4x38  output registers
+   ``out_credit``               in   4        credit returns, used in the cycle they
+                                              arrive
+   ``out_block``                in   4        from a downstream flop, 1 stops grants to
+                                              that output (stage one ties it low)
+   ``final_pending``            out  16       oldest-is-final bit of input i and
+                                              output o at 4i+o
+   ===========================  ===  =======  =========================================
+
+Parameter ``COUNT_CREDITS`` is 1 in stage one and 0 in stage two.
+
+Sub-bank
+========
+
+Key and hash
+------------
+
+The bank removes the two bases it was routed on, P1 and P2[b], and keeps the
+other 14 in ascending position order as a 28-bit key, lowest remaining base in
+``key[1:0]``. The remainder is R = ``key[27:8]`` (20 bits), and the bucket
+index is key[7:0] XOR H(R), with the hash ::
+
+   H(R) = R[7:0] ^ R[15:8] ^ {R[19:16], R[19:16]}
+
+H is a fixed GF(2) map from 20 bits to 8. Written as a matrix, output bit j is
+the parity of R under the row mask below.
+
+.. table:: Hash matrix H (columns R[19] to R[0])
+
+   ====  ========================  =======
+   Bit   Row                       Mask
+   ====  ========================  =======
+   H[0]  0001 0000 0001 0000 0001  0x10101
+   H[1]  0010 0000 0010 0000 0010  0x20202
+   H[2]  0100 0000 0100 0000 0100  0x40404
+   H[3]  1000 0000 1000 0000 1000  0x80808
+   H[4]  0001 0001 0000 0001 0000  0x11010
+   H[5]  0010 0010 0000 0010 0000  0x22020
+   H[6]  0100 0100 0000 0100 0000  0x44040
+   H[7]  1000 1000 0000 1000 0000  0x88080
+   ====  ========================  =======
+
+Because ``key[7:0]`` = index XOR H(R), the index and the remainder together
+give back the whole key. A remainder that matches in the right bucket is
+therefore an exact match of all 16 bases, since the bank and sub-bank already
+fix the other two.
+
+Continuing the example, removing bases 5 and 11 of GATTACACGTCAGGTA leaves
+GATTAACGTCGGTA, so the key is 0x3A790F2. R is 0x3A790 and ``key[7:0]`` is
+0xF2. H(R) = 0x90 XOR 0xA7 XOR 0x33 = 0x04, and the bucket index is 0xF6.
+
+Buckets and ways
+----------------
+
+A bucket is one address of the sub-bank's two ``fakeram_256x64`` macros. Macro
+0 holds way 0 in bits [31:0] and way 1 in bits [63:32], and macro 1 holds ways
+2 and 3 the same way.
+
+.. table:: Way
+
+   =======  =========================
+   Bits     Field
+   =======  =========================
+   [19:0]   remainder
+   [23:20]  class, 0 for an empty way
+   [31:24]  zero
+   =======  =========================
+
+A way matches when its class is not 0 and its remainder equals R. The lowest
+matching way wins, and a k-mer with no matching way is a miss. The class test
+matters, because an empty way would otherwise match a remainder of zero. If
+the example k-mer belongs to class 6 and sits in way 2, macro 1 holds
+0x0063A790 in bits [31:0] at address 0xF6 of sub-bank 0 in bank 1.
+
+Each sub-bank holds 256 buckets of four ways, 1,024 entries, and the engine
+16,384.
+
+Counters
+--------
+
+A hit counts in the sub-bank's ``fakeregfile_128x64``. The word address is
+{tag, class[3:2]} (7 bits) and the lane is class[1:0], bits
+[16*lane+15:16*lane] of the word. The lane is a 16-bit counter that saturates
+at 65,535. The macro holds 32 tags times 4 words of 4 lanes, which is 16
+classes for every tag. Class 0 is never counted, because it marks an empty
+way. In the example, a hit of tag 3 on class 6 counts in word 13 (binary
+0001101), lane 2, bits [47:32].
+
+Counter update
+--------------
+
+The counter macro's inputs are registered and its read data feeds the lane
+select and the incrementer directly. A word is read at one edge, incremented
+in the next cycle into the write register, and written at the edge after that.
+Two later reads of the same word can see stale data, and two bypass entries
+cover them. The pending write is the write register's word, and the last write
+is the word the macro captured at the previous edge. Each entry is valid only
+in the one cycle in which its hazard exists, so a bypass never outlives its
+write.
+
+Each sub-bank also keeps a touched bit per tag and word, 128 flops. An
+untouched word reads as zero, and its first write writes the whole word, which
+clears the other lanes. Counters therefore need no initialization, and a drain
+needs no clearing writes. The incrementer takes the pending write if it is
+valid for the word, else the last write if that is valid for the word, else
+zero if the word is untouched, and the macro's read data otherwise. A valid bypass entry outranks the touched bit, and nothing else
+does.
+
+.. table:: Source of a hit's count, by distance to the previous hit on the same word
+
+   ================  ===========================  =====================================
+   Read edges apart  Source                       Reason
+   ================  ===========================  =====================================
+   1                 pending write                the earlier word is still in the
+                                                  write register
+   2                 last write                   the macro captures the read and the
+                                                  earlier write at one edge and returns
+                                                  the old word
+   3 or more         macro, or zero if untouched  the earlier write is in the macro
+   ================  ===========================  =====================================
+
+With three hits on one word in consecutive cycles, the third finds both
+entries valid and takes the pending write, which is the newer.
+
+Completion and drain
+--------------------
+
+A sub-bank reports a completion on ``cmp_valid`` and ``cmp_tag`` for every
+k-mer, in the cycle its counter write is issued for a hit and in the matching
+cycle for a miss. Each sub-bank reports at most one a cycle, so the tag tracker
+can see up to 16 completions in a cycle, several of them for one tag.
+
+The tag tracker counts k-mers issued per accepted beat, using the counting rule
+above, and completions as they arrive. Both counts wrap, and they are wider
+than the largest number of one read's k-mers that can be in flight, so only
+their equality matters. A read is complete when its last beat has been
+accepted and both counts are equal. Drains are issued strictly in intake order,
+so results leave in the order reads arrived, and a short read waits behind a
+long one that came first.
+
+A drain needs one of the top's four drain credits. The top sends ``drain_tag``
+to all four banks in one cycle, each bank passes it to its four sub-banks, and
+each sub-bank queues up to four drain commands. The sub-bank then produces
+exactly four 64-bit beats. Beat k is word {tag, k}, read from the macro if the
+word is touched and zero otherwise. Drain reads use counter read cycles that no
+hit needs. A drain that has waited 16 cycles for such a cycle blocks the
+sub-bank's stage-two output for one cycle, which frees a read cycle four edges
+later. After its fourth beat the sub-bank clears the tag's touched bits.
+
+The bank join adds the four sub-bank beats lane by lane with 16-bit
+saturation, and the fabric's score join adds the four banks' beats the same
+way. Every reverse hop uses credits, bank to fabric (the fabric holds a buffer
+per bank) and fabric to top (the top holds a score buffer). The top frees the
+tag and returns the drain credit when the read's fourth beat is accepted on
+``m_axis_``. With four drain credits, no reverse buffer can overflow, and
+``m_axis_tready`` held low stops drains without stopping the counting of other
+reads.
+
+A drain never races a counter write of its own tag. Its last completion comes
+no earlier than that write is issued, and the completion, the drain decision
+and the drain command each pass a flop on the way back, so the drain's first
+read is captured at least two edges after the tag's last write.
+
+Results
+=======
+
+A result is four 64-bit beats. Lane j of beat k, bits [16j+15:16j], carries
+the score of class 4k+j, summed over all 16 sub-banks and saturating at
+65,535. Class 0 is not a target, so its lane in beat 0 carries the read's
+k-mer count instead, also saturating at 65,535. ``m_axis_tlast`` is set on
+beat 3.
+
+.. table:: Result beats
+
+   =========  ==============  ==============  ==============  =============
+   Beat       Lane 3 [63:48]  Lane 2 [47:32]  Lane 1 [31:16]  Lane 0 [15:0]
+   =========  ==============  ==============  ==============  =============
+   0          class 3         class 2         class 1         k-mer count
+   1          class 7         class 6         class 5         class 4
+   2          class 11        class 10        class 9         class 8
+   3 (tlast)  class 15        class 14        class 13        class 12
+   =========  ==============  ==============  ==============  =============
+
+For example, a 150-base read with 100 hits on class 6 and 20 on class 13
+gives beats 0x0000000000000087, 0x0000006400000000, 0x0000000000000000 and
+0x0000000000140000.
+
+Pipeline and latency
+====================
+
+Latency runs from the accepting ``s_axis_`` handshake of the beat that
+completes a k-mer to the edge at which the counter macro captures that
+k-mer's write. For the first k-mer of a beat that reaches an idle lane, with no
+contention, it is 12 cycles against the specification's limit of 14.
+
+.. table:: Pipeline of the first k-mer of a beat
+
+   ====  ==============================================================
+   Edge  Stage
+   ====  ==============================================================
+   0     beat accepted into the intake register
+   1     work unit loaded into an idle lane
+   2     first k-mer in the lane register (on ``lane_``)
+   3     fabric input buffer written
+   4     stage-one grant into the output register (on ``fwd_``)
+   5     bank input buffer written
+   6     stage-two grant into the sub-bank input register
+   7     hash into the bucket address register
+   8     bucket macros capture the address
+   9     compare on the macro outputs into the counter address register
+   10    counter macro captures the read
+   11    increment into the write register
+   12    counter macro captures the write
+   ====  ==============================================================
+
+A lane shifts one base a cycle, so k-mer j of a beat leaves the lane j cycles
+after the first and reaches its counter at edge 12 + j without contention. The
+last k-mer of a full later beat (j = 31) arrives at edge 43. A beat that finds
+every lane busy waits in a pending slot until the lane's active unit ends, up
+to another 32 cycles. Only the first k-mer of a beat on an idle engine is held
+to the 14-cycle limit. Every partition boundary on this path is crossed from a
+flop to a flop.
+
+Throughput
+==========
+
+The engine can take at most 16 k-mers a cycle, one per lane, and count at most
+16, one per sub-bank. With balanced bases, each k-mer picks one of 16
+sub-banks at random, and contention in both router stages keeps the sustained
+rate below 16. The specification asks for 11 k-mers a cycle on 150-base reads
+with balanced bases, each read drawn from one target, so each sub-bank is busy
+about 11 cycles in 16.
+
+The credit loops set the least useful buffer depth. From the pipeline table, a
+stage-one grant at edge 4 writes the bank buffer at 5, the stage-two grant
+frees the entry at 6, and the credit can be granted again at 7, so a credit
+is away for 3 cycles. A lane's credit is away for 4 cycles, since the top
+captures ``lane_credit`` in a flop before the lane can use it. At depth 3 a
+lane can send only 3 k-mers in 4 cycles, which caps the engine at 12 before any
+contention. Registering ``fwd_credit`` as well would add a cycle to the
+stage-one loop, and that is why it is used unregistered.
+
+The other interfaces have room. At 11 k-mers a cycle a 150-base read finishes
+every 135/11 = 12.3 cycles. It needs 5 intake beats and 4 result beats in that
+time, so ``s_axis_`` is busy 41% of cycles and ``m_axis_`` 33%. The 32 tags
+stall the intake only if a read stays in flight longer than 32 x 12.3 = 394
+cycles. Reads of 16 bases are limited by their four result beats, to one read
+every 4 cycles.
+
+The depth is chosen from the model's throughput table, which gives k-mers a
+cycle against ``BUFFER_DEPTH`` (3 to 6), credit timing and revision. We take
+the smallest accepted depth at which the model gives 11 for both revisions,
+and the workload run (``+test=workload``) then measures it on the RTL.
+**[To be filled from the model's throughput table: the chosen depth and the
+k-mers a cycle of revisions 1 and 2 at that depth.]**
+
+Configuration
+=============
+
+Software loads the engine over APB while it is stopped. The registers are
+listed in the port and register interface document, section Registers. A
+typical load runs as follows.
+
+#. Write ``CTRL.run`` = 0 and wait for ``STATUS.idle`` = 1.
+#. Write ``TABLE_CMD`` with op 3 to clear every table of every bank, and wait
+   for ``STATUS.busy`` = 0, which takes 256 cycles.
+#. Write ``POSITION``.
+#. For each bucket half, write ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, then
+   ``TABLE_CMD`` with op 1. The access ends only when the macro is written.
+#. Write ``CTRL.run`` = 1.
+
+For the example above, ``POSITION`` = 0x0011B105 sets P1 = 5, P2[1] = 11 and
+leaves the other banks at 1. Writing ``TABLE_DATA_LO`` = 0x0063A790,
+``TABLE_DATA_HI`` = 0 and ``TABLE_CMD`` = 0x000109F6 (bucket 0xF6, macro 1,
+sub-bank 0, bank 1, op 1) stores the k-mer as class 6 in way 2 and leaves way
+3 empty. A table write replaces both ways of a macro, so software builds the
+bucket images first. A table read (op 2) returns the word in the data
+registers before its access ends.
+
+Position writes and every table command, reads included, are refused unless
+the engine is stopped, idle and not busy, and setting ``CTRL.run`` is refused
+while a clear is busy. Both rules keep the single-port bucket macros free for
+lookups. A table read during traffic would take a macro cycle from a lookup and
+turn a hit into a miss, and a start during a clear would look up half-cleared
+tables. The top sends each command to the banks as a one-cycle ``cfg_``
+request and waits for ``cfg_done``.
+
+Clocking and resets
+===================
+
+.. table:: Clocks
+
+   ========  =========  ======  ================================================
+   Clock     Frequency  Period  Drives
+   ========  =========  ======  ================================================
+   ``clk``   1.1 GHz    909 ps  all partitions and the top's core logic
+   ``pclk``  100 MHz    10 ns   the APB side of the top, asynchronous to ``clk``
+   ========  =========  ======  ================================================
+
+Each partition has one clock tree from its ``clk`` pin. The top's tree drives
+the partitions' ``clk`` pins and its own flops, balanced with the partitions'
+insertion delays from their timing views, so that registers on partition ports
+arrive within the sign-off window of the mean.
+
+The only data crossing between the clocks is the APB handshake, a four-phase
+level handshake with held data.
+
+#. The APB side captures address, data and direction at the setup phase and
+   raises ``req``.
+#. The core synchronizes ``req`` with a ``kse_sync`` (two flops). It acts only
+   on a ``req`` that it has seen low since its own reset ended, then raises
+   ``ack`` and holds the response.
+#. The APB side synchronizes ``ack``, completes the access with
+   ``apb_pready`` = 1, and drops ``req``.
+#. The core drops ``ack`` when ``req`` falls, and the APB side waits for
+   ``ack`` low before it starts the next access.
+
+The APB side also synchronizes the core's reset state, and ends an access
+with ``apb_pslverr`` while the core is in reset or when the core enters reset
+during the access.
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
+through a ``kse_sync``. In the core, one flop in the top drives the
+partitions' synchronous ``rst_n`` and resets the top's own core logic, so all
+core logic leaves reset on the same edge. Only ``kse_sync`` flops have
+asynchronous resets, because ASAP7 has no scan flop with one. A clock gate's
+enable includes the reset, so gated registers see it. In ``test_mode`` the
+synchronizers' reset outputs are bypassed by the ``rst_n`` and ``presetn``
+pins.
+
+A core reset alone clears every read in flight, every tag, lane, router buffer,
+counter touched bit and queue. ``CTRL``, ``POSITION`` and the table data
+registers return to their reset values. The bucket tables keep their contents,
+because they are SRAM. After the reset the intake takes its next beat as a
+first beat, and it takes none until software sets ``CTRL.run``.
+
+An APB reset alone ends the APB side's access and changes no core register.
+The APB side stays in reset for at least two ``pclk`` cycles (20 ns) after
+``presetn`` rises, while the core needs about three ``clk`` cycles (under 3
+ns) to see ``req`` fall and drop ``ack``. The core is therefore ready for the
+next access before the APB side can start one.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
+asynchronously asserted core reset, so neither stream moves in any cycle of a
+core reset, its first edge included. ``apb_pready`` is held low the same way
+while the APB side is in reset. Partition ports need no such gate, because
+both sides of every partition port leave reset on the same edge. The outcome
+at each port is listed in the port and register interface document, section
+Resets.
+
+Test and scan
+=============
+
+.. table:: Modes
+
+   =========  ===========  =============  ==============================
+   Mode       ``scan_en``  ``test_mode``  Clocks
+   =========  ===========  =============  ==============================
+   ``func``   0            0              ``clk`` 909 ps, ``pclk`` 10 ns
+   ``shift``  1            1              both 10 ns
+   =========  ===========  =============  ==============================
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement. Each chain holds flops of one clock only and at most 1,000
+flops, and no chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable. The chain counts are fixed in ``kse_pkg``.
+
+.. table:: Scan chains
+
+   ===============  ==========================  =================================  ===========================
+   Level            Chains                      ``scan_in`` and ``scan_out`` bits  Room at 1,000 flops a chain
+   ===============  ==========================  =================================  ===========================
+   each bank        4 (``BANK_SCAN_CHAINS``)    bank b at [4b+3:4b]                4,000
+   fabric           6 (``FABRIC_SCAN_CHAINS``)  [21:16]                            6,000
+   top's own logic  8 (``TOP_SCAN_CHAINS``)     [29:22]                            8,000
+   all              30 (``SCAN_CHAINS``)
+   ===============  ==========================  =================================  ===========================
+
+One of the top's eight chains holds the ``pclk`` flops of the APB side, and
+the other seven hold its ``clk`` flops. The RTL ties every ``scan_out`` low,
+since the chains exist only after placement.
+
+Memories
+========
+
+.. table:: Macros
+
+   ======================  ===============  ===================  =========================
+   Macro                   Size             Count                Use
+   ======================  ===============  ===================  =========================
+   ``fakeram_256x64``      16.72 x 42.0 um  8 a bank, 32 in all  bucket ways, single port,
+                                                                 in ``kse_bucket_ram``
+   ``fakeregfile_128x64``  8.36 x 33.6 um   4 a bank, 16 in all  counters, read and write
+                                                                 ports on ``clk``, in
+                                                                 ``kse_counter_ram``
+   ======================  ===============  ===================  =========================
+
+The bucket macro's read data appears after the edge that captures the address
+and feeds logic directly. The kit gives it a typical view only, so timing
+derates it by 10%. Its clock-to-output of 218 ps becomes 240 ps, which leaves
+about 600 ps of the cycle for the compare after uncertainty and the capture
+flop's setup. Setup and hold at the macro pins are 50 ps. The counter macro
+returns the old word when a read meets a write to the same word, which the
+bypass relies on. The kit's model of the register file has the wrong ports, so
+we write our own simulation models of both macros. The bucket model writes
+rather than ORs and holds its output when ``ce_in`` is low. Hold buffering on
+about 900 macro inputs a bank is expected, and it is counted in the placed
+area.
+
+Floorplan
+=========
+
+The die is about 369 x 295 um. We derive it from the partitions' areas.
+
+A bank holds 8 x 702.2 + 4 x 280.9 = 6,740 um2 of macros and about 4,400 um2 of
+placed cells, counted after taps, hold buffers, the clock tree and repair. At
+52% utilization it needs (6,740 + 4,400) / 0.52 = 21,400 um2, which we shape
+as 172 x 124 um. The fabric needs about 6,600 um2, which at 50% holds about
+3,100 um2 of cells in the area outside the 400 um2 keep-out, and we shape it
+as 172 x 38 um. Four banks and the fabric take 92,200 um2. With the top's own
+logic and the channels, the die comes to about 108,600 um2, and at 1.25:1 that
+is 369 x 295 um. Utilization is counted as cells, taps and macros over the
+core area on the routed database.
+
+The west column holds bank N0, the fabric and bank S0, stacked with 4 um
+channels, which is 124 + 4 + 38 + 4 + 124 = 294 um of the 295 um height. The
+east column holds banks N1 and S1 with a 12 um channel between them, 260 um
+tall, and the columns are 12 um apart. The top's own logic sits in a west
+strip 13 um wide (intake, lanes, APB), a north strip 35 um tall over the east
+column (tag tracker, result output, score pins) and the channels. The widths
+add up as 13 + 172 + 12 + 172 = 369 um. Reads and APB enter on the west edge,
+and scores leave on the north edge.
+
+.. table:: Placement (origin at the south-west corner of the die, um)
+
+   ==========================  ==========  ==============  ===========
+   Block                       x           y               Orientation
+   ==========================  ==========  ==============  ===========
+   strip for intake and lanes  0 to 13     0 to 295
+   S0                          13 to 185   0 to 124        FS
+   fabric                      13 to 185   128 to 166
+   N0                          13 to 185   170 to 294      N
+   S1                          197 to 369  0 to 124        S
+   N1                          197 to 369  136 to 260      FN
+   north strip                 197 to 369  260 to 295
+   keep-out                    113 to 133  137.5 to 157.5
+   ==========================  ==========  ==============  ===========
+
+The chip's process and voltage monitor is a 20 x 20 um keep-out of cells and
+M1 to M5, centred at (W/3, H/2), which is (123, 147.5). That is inside the
+fabric, where the fabric belongs anyway. Moving the fabric away would open a
+gap of more than 12 um between N0 and S0, so the fabric spans the column and
+carries the keep-out as a placement blockage and an M1 to M5 routing blockage
+in its own layout. The keep-out leaves 9.5 um of rows below it and 8.5 um
+above. Its centre is snapped to the placement site grid, and its fit to the
+chip's monitor grid is settled at integration.
+
+The stage-one routers sit east of the keep-out, near all four banks' pins. At
+depth 4 they hold about 3,000 flops, some 1,100 um2 as scan flops, which is
+more than the 52 x 38 um east of the keep-out holds at 50% (990 um2). Their input
+buffers therefore extend west through the rows above and below the keep-out,
+where the lane inputs arrive, and the allocators and output registers stay
+east.
+
+All banks use one abstract with their pins on one long edge near one end. The
+orientations (N0 N, S0 FS, N1 FN, S1 S) turn every bank's pins toward the
+fabric or toward the N1 to S1 channel, clustered at the column boundary, so
+the west column's banks face the routers across 4 um and the east column's
+banks face them across the 12 um gap. Inside a bank the 12 macros sit away
+from the pin edge with their own pin edges toward the sub-bank logic, and the
+stage-two router sits at the pin edge.
+
+.. table:: Partition pins
+
+   ==============  =====  =====================================================
+   Partition       Pins   Placement
+   ==============  =====  =====================================================
+   ``kse_bank``    418    one long edge near one end, about 80 um at four M5
+                          tracks (0.192 um)
+   ``kse_fabric``  1,629  the 640 ``lane_`` pins at the west end, the ``fwd_``,
+                          ``rev_`` and ``score_`` pins at the east end
+   ==============  =====  =====================================================
+
+The fabric's west edge is only 38 um tall, so the ``lane_`` pins also use the
+west ends of its north and south edges, and the top reaches them over the
+banks on M6 and M7. Outlines and pins are set from the first placed areas and
+frozen at RTL freeze, when each level gets a goal on its die area.
+
+Layers and power
+================
+
+Banks route and strap on M1 to M5 with supply pins on M5. The fabric uses M1
+to M6 with supply pins on M6. The top uses M1 to M7, joins the banks from M6
+and the fabric from M7, and has its own supply pins on M7 straps. The top can
+therefore route over a bank on M6 and M7 and over the fabric on M7.
+
+The specification allows 2% static IR drop per rail. Because the drops of
+the levels add, we share it as 1% for the top's grid and 1% inside each
+partition. The drop analysis uses 2.5 mW per ``fakeram_256x64`` and 3 mW per
+``fakeregfile_128x64``, which is 8 x 2.5 + 4 x 3 = 32 mW of SRAM a bank.
+
+The top's analysis must load each partition's supply pins with that
+partition's power, or the top's grid would carry no current where most of it
+flows. Each bank's pins carry its 32 mW of SRAM plus its cell power from the
+workload run, and the fabric's pins carry its cell power, so the top grid
+carries at least 4 x 32 = 128 mW of SRAM besides all cell power. No workload
+power has been measured yet.
+
+Budgets
+=======
+
+.. table:: Budgets
+
+   ====================  ========================================================
+   Item                  Budget
+   ====================  ========================================================
+   Cells                 top 12,000, fabric 20,000, bank 21,000, 116,000 in all
+   Setup                 SS, 0.63 V, 100 C, 909 ps less 25 ps uncertainty, 5% OCV
+   Hold                  FF, 8 ps uncertainty, 5% OCV, 50 ps at SRAM pins
+   Reads (``s_axis_``)   410 ps input and output delay
+   Scores (``m_axis_``)  365 ps input and output delay
+   APB                   4 ns each way on ``pclk``
+   SLVT                  at most 25% of cells
+   Utilization           bank 52%, fabric 50%
+   Channels              at most 12 um
+   IR drop               1% a level, 2% in all
+   Throughput            11 k-mers a cycle
+   Latency               14 cycles, 12 planned
+   ====================  ========================================================
+
+The external budgets leave the top 884 - 410 = 474 ps from a read pin to its
+capture flop, including setup, and the same from a clock edge to
+``s_axis_tready`` at its pin. A score output has 884 - 365 = 519 ps, and an APB
+path 10 - 4 = 6 ns less uncertainty.
+
+The two one-cycle loops bind setup. The stage-one allocator loop runs from
+``fwd_credit`` and the stored requests through qualification, the wavefront,
+the credit count and the diagonal update, and the counter loop runs from the
+counter macro's read data through the bypass select and the incrementer into
+the write register.
+
+Partition port budgets
+----------------------
+
+Every partition port is driven from a flop and captured into a flop, except
+``fwd_credit`` into the fabric's allocators. A flop-to-flop crossing gives
+each side about half of the period less clock-to-output and setup. With an
+ASAP7 scan flop at SS, clock-to-output is about 100 ps, 105 ps with the 5%
+derate, and setup about 40 ps, so 909 - 25 - 105 - 40 = 739 ps remain, or
+about 370 ps a side for wire and buffers. The driving side must reach its
+pin by 105 + 370 = 475 ps after the edge, which is an output delay of
+884 - 475 = 409 ps, and the receiving side gets an input delay of 475 ps.
+
+``fwd_credit`` leaves the bank from a flop but feeds the fabric's allocator
+directly, so the bank gets almost nothing. Its credit flop sits at the pin
+edge, with 105 ps of clock-to-output and at most 45 ps of buffer and wire, and
+the top's wire across the channel gets 25 ps. The bank's output delay is
+then 884 - 150 = 734 ps and the fabric's input delay 150 + 25 = 175 ps, which
+leaves the allocator 884 - 175 - 40 = 669 ps from the pin to its flops.
+
+.. table:: Partition port budgets (SDC values, ps)
+
+   ==========================================  ==========================  ===========================
+   Ports                                       Driving side, output delay  Receiving side, input delay
+   ==========================================  ==========================  ===========================
+   ``fwd_credit``                              bank, 734 (pin by 150)      fabric, 175
+   all others in ``func``, ``rst_n`` included  409 (pin by 475)            475
+   ==========================================  ==========================  ===========================
+
+The partitions' ``rst_n`` has the ordinary budget, so its tree inside a
+partition must fit in the receiving side's 370 ps.
+
+Revision 2
+==========
+
+After netlist freeze we take one functional ECO, and both revisions ship. In
+revision 2 a stage-one router grants an output's last credit only to a final
+k-mer, so that a short read does not wait behind a hot bank. A request of input
+i for output o is then qualified when the output holds two or more credits, or
+when it holds one and ``final_pending[4i+o]`` is 1. Revision 1 already computes
+``final_pending`` as a registered bit per input and output, and its allocator
+loop keeps slack for the extra term. The change is about 25 gates and a flop
+a router, made with clock tree and placement frozen. At most 200 existing
+cells a partition may move, and a new flop joins an existing clock leaf and
+scan chain. The bank's stage-two
+router counts no credits and so has no last credit to reserve. Whether
+revision 2 changes the bank at all is still open.
+
+Ordinary k-mers see one credit fewer in revision 2, so it needs a deeper
+buffer than revision 1 for the same rate, and an ECO cannot add a buffer entry.
+Both revisions must reach 11 k-mers a cycle, so the depth in ``kse_pkg`` is
+the smallest accepted depth (3 to 6) at which the model gives 11 for both, as
+stated under Throughput.
+
+Verification
+============
+
+The cycle model gives throughput against depth, credit timing and revision,
+and the expected scores. Two small Murphi models check the read, completion,
+drain and tag-reuse protocol with credits, and the counter pipeline with its
+bypass entries and touched bits. **[To be filled from the Murphi models: what
+they found, what their writer had to decide, and what each leaves out.]** The
+self-checking testbench runs are listed in the design review document with the
+findings they cover. No placed or routed figure exists yet, and every area
+above is a first estimate.
