@@ -1,0 +1,177 @@
+// Read intake
+//
+// Each accepted beat becomes one work unit in the intake register: the beat's bases behind the last 15 bases of the
+// read so far, the read's tag, the beat's k-mer count and a final flag on the read's last beat. A first beat takes
+// a free tag. The unit goes to the next lane in round-robin order with a free pending slot, and a unit without
+// k-mers retires in place. Two cycles after a read's last beat is accepted, its k-mer total goes to the tag tracker.
+module kse_intake
+  import kse_pkg::*;
+#(
+  localparam int WINDOW_WIDTH = 2 * (BEAT_BASES + KMER_BASES - 1),
+  localparam int UNIT_COUNT_WIDTH = $clog2(BEAT_BASES + 1)
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic run,
+
+  // Beats
+  output logic beat_ready,
+  input  logic beat_accept,
+  input  logic [BEAT_WIDTH-1:0] beat_data,
+  input  logic beat_last,
+  input  logic [4:0] beat_bases_minus_one,
+
+  // Tags
+  input  logic tag_available_next,
+  input  logic [TAG_WIDTH-1:0] free_tag,
+  output logic tag_allocate,
+  output logic read_end,
+  output logic [TAG_WIDTH-1:0] read_end_tag,
+  output logic [SCORE_WIDTH-1:0] read_end_kmers,
+  output logic read_end_overflow,
+
+  // Lanes
+  input  logic [LANES-1:0] lane_ready,
+  input  logic [LANES-1:0] lane_ready_next,
+  output logic unit_waiting,
+  output logic [LANES-1:0] lane_load,
+  output logic [WINDOW_WIDTH-1:0] unit_window,
+  output logic [UNIT_COUNT_WIDTH-1:0] unit_count,
+  output logic [TAG_WIDTH-1:0] unit_tag,
+  output logic unit_final
+);
+
+  localparam int TAIL_BASES = KMER_BASES - 1;
+  localparam int TAIL_WIDTH = 2 * TAIL_BASES;
+
+  logic in_read;
+  logic unit_valid;
+  logic unit_first;
+  logic accepted;
+  logic unit_valid_next;
+  logic in_read_next;
+  logic [TAIL_WIDTH-1:0] tail;
+  logic intake_clk;
+
+  logic first_beat;
+  logic [UNIT_COUNT_WIDTH-1:0] beat_bases;
+  logic [UNIT_COUNT_WIDTH-1:0] beat_kmers;
+  logic unit_leaves;
+  logic handoff;
+
+  logic [$clog2(LANES)-1:0] next_lane;
+  logic [LANES-1:0] priority_mask;
+  logic [LANES-1:0] masked_ready;
+  logic [LANES-1:0] candidates;
+  logic [LANES-1:0] grant;
+
+  logic [SCORE_WIDTH:0] read_total;
+
+  // Beat size and k-mers
+  // Only a read's last beat may be short, so tuser is read on that beat alone.
+  assign first_beat = ~in_read;
+  assign beat_bases = beat_last ? UNIT_COUNT_WIDTH'(beat_bases_minus_one) + UNIT_COUNT_WIDTH'(1)
+                                : UNIT_COUNT_WIDTH'(BEAT_BASES);
+
+  always_comb begin
+    if (!first_beat)
+      beat_kmers = beat_bases;
+    else if (beat_bases > UNIT_COUNT_WIDTH'(TAIL_BASES))
+      beat_kmers = beat_bases - UNIT_COUNT_WIDTH'(TAIL_BASES);
+    else
+      beat_kmers = '0;
+  end
+
+  // Acceptance
+  // beat_ready is registered to keep logic off the s_axis_tready path, so it is computed from the next state
+  // of the intake register, the lanes and the tags. It ignores a unit without k-mers leaving, which costs a cycle
+  // at most.
+  assign unit_leaves = unit_valid & (unit_count == '0 | (|lane_ready));
+  assign unit_valid_next = beat_accept | (unit_valid & ~unit_leaves);
+  assign in_read_next = beat_accept ? ~beat_last : in_read;
+  assign tag_allocate = beat_accept & first_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_read <= 1'b0;
+      unit_valid <= 1'b0;
+      accepted <= 1'b0;
+      beat_ready <= 1'b0;
+    end else begin
+      in_read <= in_read_next;
+      unit_valid <= unit_valid_next;
+      accepted <= beat_accept;
+      beat_ready <= run & (~unit_valid_next | (|lane_ready_next)) & (in_read_next | tag_available_next);
+    end
+  end
+
+  // Intake register
+  kse_clock_gate u_intake_gate (
+    .clk (clk),
+    .rst_n (rst_n),
+    .enable (beat_accept),
+    .scan_en (scan_en),
+    .gated_clk (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    if (first_beat) begin
+      unit_window <= {{(WINDOW_WIDTH - BEAT_WIDTH){1'b0}}, beat_data};
+      unit_tag <= free_tag;
+    end else begin
+      unit_window <= {beat_data, tail};
+    end
+    unit_count <= beat_kmers;
+    unit_final <= beat_last;
+    unit_first <= first_beat;
+  end
+
+  // The intake register keeps the last beat, whose top 15 bases lead the next beat's window
+  assign tail = unit_first ? unit_window[BEAT_WIDTH-1 -: TAIL_WIDTH] : unit_window[WINDOW_WIDTH-1 -: TAIL_WIDTH];
+
+  // Lane choice
+  // The search starts at the lane after the last one served and wraps to lane 0.
+  assign handoff = unit_valid & (unit_count != '0) & (|lane_ready);
+  assign priority_mask = ~((LANES'(1) << next_lane) - LANES'(1));
+  assign masked_ready = lane_ready & priority_mask;
+  assign candidates = (masked_ready != '0) ? masked_ready : lane_ready;
+  assign grant = candidates & (~candidates + LANES'(1));
+  assign lane_load = handoff ? grant : '0;
+  assign unit_waiting = unit_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_lane <= '0;
+    end else if (handoff) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane])
+          next_lane <= $clog2(LANES)'(lane + 1);
+      end
+    end
+  end
+
+  // Read totals
+  assign read_total = (unit_first ? '0 : {1'b0, read_end_kmers}) + (SCORE_WIDTH + 1)'(unit_count);
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      read_end_kmers <= read_total[SCORE_WIDTH-1:0];
+      read_end_overflow <= (read_end_overflow & ~unit_first) | read_total[SCORE_WIDTH];
+      read_end_tag <= unit_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_end <= 1'b0;
+    else
+      read_end <= accepted & unit_final;
+  end
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n) beat_accept |-> !unit_valid || unit_leaves);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_load) && (lane_load & ~lane_ready) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) unit_valid && unit_count == '0 |-> unit_final && unit_first);
+
+endmodule
