@@ -1,0 +1,27 @@
+# Bank partition
+
+export DESIGN_NAME = kse_bank
+export PLATFORM = asap7
+
+kse_level_dir := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+KSE_ROOT ?= $(abspath $(kse_level_dir)../..)
+
+# Synthesis
+export SDC_FILE = $(KSE_ROOT)/constraints/kse_bank.func.sdc
+export ASAP7_USE_VT = RVT LVT
+
+# Macros
+KSE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+KSE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Floorplan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.72
+export CORE_MARGIN = 2
+export MACRO_PLACE_HALO = 4 4
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+include $(KSE_ROOT)/flow/settings.mk
