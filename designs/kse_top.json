@@ -1,0 +1,102 @@
+{
+  "top": "kse_top",
+  "files": [
+    "rtl/kse_pkg.sv",
+    "rtl/kse_apb.sv",
+    "rtl/kse_bank.sv",
+    "rtl/kse_bank_join.sv",
+    "rtl/kse_bucket_ram.sv",
+    "rtl/kse_clock_gate.sv",
+    "rtl/kse_config.sv",
+    "rtl/kse_counter_ram.sv",
+    "rtl/kse_fabric.sv",
+    "rtl/kse_intake.sv",
+    "rtl/kse_lane.sv",
+    "rtl/kse_reset_sync.sv",
+    "rtl/kse_result.sv",
+    "rtl/kse_rev_buffer.sv",
+    "rtl/kse_router.sv",
+    "rtl/kse_router_allocator.sv",
+    "rtl/kse_router_input.sv",
+    "rtl/kse_score_join.sv",
+    "rtl/kse_subbank.sv",
+    "rtl/kse_subbank_counter.sv",
+    "rtl/kse_subbank_drain.sv",
+    "rtl/kse_subbank_lookup.sv",
+    "rtl/kse_sync.sv",
+    "rtl/kse_tag_tracker.sv",
+    "rtl/kse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kse_tb",
+    "files": [
+      "tb/kse_reference.sv",
+      "tb/kse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths",
+      "+test=hazards",
+      "+test=reuse",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=config",
+      "+test=latency",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kse_function.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "kse_fabric",
+    "kse_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kse_top/config.mk",
+    "sdc": [
+      "constraints/kse_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_kmers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "NP-CAM: Efficient and Scalable DNA Classification using a NoC-Partitioned CAM Architecture"
+    ]
+  }
+}
