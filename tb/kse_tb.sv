@@ -1,0 +1,1399 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of the k-mer search engine
+module kse_tb;
+  import kse_reference::*;
+
+  // Register map
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] POSITION = 12'h008;
+  localparam bit [11:0] TABLE_DATA_LO = 12'h010;
+  localparam bit [11:0] TABLE_DATA_HI = 12'h014;
+  localparam bit [11:0] TABLE_CMD = 12'h018;
+
+  localparam bit [1:0] OP_WRITE = 2'd1;
+  localparam bit [1:0] OP_READ = 2'd2;
+  localparam bit [1:0] OP_CLEAR = 2'd3;
+
+  localparam bit [31:0] POSITION_RESET = 32'h0011_1100;
+  localparam bit [31:0] POSITION_MASK = 32'h00ff_ff0f;
+  localparam int TAGS = 32;
+  localparam int APB_TIMEOUT = 1000;
+
+  // Run selection
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.909;
+  real pclk_period_ns = 10.0;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts 0.3 ns late, so it keeps no fixed phase to clk
+  initial begin
+    #0.3;
+    forever
+      #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // Design under test
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [kse_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [kse_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tlast = 1'b0;
+  logic [4:0] s_axis_tuser = '0;
+
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tlast;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  kse_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Reporting
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("%t  ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%t  %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Shared state
+  random_source rng;
+  random_source traffic;
+  engine_model model;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+
+  read_item send_queue[$];
+  read_item pending[$];
+  read_item current_read = null;
+  int beat_index = 0;
+  int result_beat = 0;
+  bit abandon_read = 1'b0;
+  bit engine_stopped = 1'b1;
+  bit window_open = 1'b0;
+  longint intake_stalls = 0;
+  int reads_submitted = 0;
+  int first_beats_accepted = 0;
+  int reads_completed = 0;
+  longint kmers_accepted = 0;
+
+  int valid_percent = 100;
+  int ready_percent = 100;
+  int ready_stretch = 1;
+  bit ready_forced = 1'b0;
+  bit ready_forced_value = 1'b0;
+  int ready_left = 0;
+  bit ready_level = 1'b1;
+
+  bit result_held = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+
+  // Stream beats
+  function automatic int beat_bases(read_item item, int index);
+    int left = item.length() - 32 * index;
+    return left > 32 ? 32 : left;
+  endfunction
+
+  function automatic bit [63:0] beat_data(read_item item, int index);
+    bit [63:0] data = traffic.next();
+    int count = beat_bases(item, index);
+    for (int i = 0; i < count; i++)
+      data[2*i +: 2] = item.bases[32*index + i];
+    return data;
+  endfunction
+
+  function automatic bit next_ready();
+    if (ready_forced)
+      return ready_forced_value;
+    if (ready_left == 0) begin
+      ready_level = traffic.chance(ready_percent);
+      ready_left = traffic.pick(1, ready_stretch);
+    end
+    ready_left--;
+    return ready_level;
+  endfunction
+
+  function automatic string lane_differences(bit [63:0] expected, bit [63:0] seen, int beat);
+    string text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (expected[16*lane +: 16] != seen[16*lane +: 16]) begin
+        if (beat == 0 && lane == 0)
+          text = {text, $sformatf(" count %0d/%0d", expected[15:0], seen[15:0])};
+        else
+          text = {text, $sformatf(" class%0d %0d/%0d", 4*beat + lane, expected[16*lane +: 16], seen[16*lane +: 16])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void take_result_beat();
+    read_item item;
+    bit [63:0] expected;
+
+    if (pending.size() == 0) begin
+      fail($sformatf("result beat 0x%016h with no read in flight", m_axis_tdata));
+      return;
+    end
+
+    item = pending[0];
+    if (result_beat == 0) begin
+      item.result_cycle = cycle;
+      if (!item.complete)
+        fail($sformatf("read %0d: result began before its last beat was accepted", item.number));
+    end
+
+    expected = item.expected[64*result_beat +: 64];
+    if (m_axis_tdata !== expected)
+      fail($sformatf("read %0d (%0d bases) beat %0d: expected %016h seen %016h (expected/seen:%s)",
+                     item.number, item.length(), result_beat, expected, m_axis_tdata,
+                     lane_differences(expected, m_axis_tdata, result_beat)));
+    if (m_axis_tlast !== (result_beat == 3))
+      fail($sformatf("read %0d beat %0d: m_axis_tlast %b", item.number, result_beat, m_axis_tlast));
+
+    if (result_beat == 3) begin
+      void'(pending.pop_front());
+      reads_completed++;
+      result_beat = 0;
+    end else begin
+      result_beat++;
+    end
+  endfunction
+
+  function automatic void accept_beat();
+    int count;
+
+    if (current_read == null) begin
+      fail("s_axis handshake with no beat offered");
+      return;
+    end
+
+    count = beat_bases(current_read, beat_index);
+    if (beat_index == 0) begin
+      kmers_accepted += count > 15 ? longint'(count - 15) : 0;
+      current_read.expected = model.result(current_read);
+      current_read.accepted_cycle = cycle;
+      pending.push_back(current_read);
+      first_beats_accepted++;
+      if (pending.size() > TAGS)
+        fail($sformatf("read %0d accepted with %0d reads already in flight", current_read.number, TAGS));
+    end else begin
+      kmers_accepted += longint'(count);
+    end
+
+    if (32 * (beat_index + 1) >= current_read.length()) begin
+      current_read.complete = 1'b1;
+      current_read = null;
+    end else begin
+      beat_index++;
+    end
+  endfunction
+
+  // Results are taken before beats, so a tag freed at this edge is counted before a new read takes one
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: %0d core cycles, %0d reads in flight", cycle, pending.size()));
+      finish_run();
+    end
+
+    if (!rst_n) begin
+      if (s_axis_tvalid && s_axis_tready)
+        fail("s_axis beat accepted while rst_n is asserted");
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high while rst_n is asserted");
+    end
+
+    if (result_held && rst_n && !(m_axis_tvalid && m_axis_tdata === held_data && m_axis_tlast === held_last))
+      fail("m_axis beat changed or withdrawn before it was accepted");
+    if (m_axis_tvalid && m_axis_tready)
+      take_result_beat();
+    result_held = rst_n && m_axis_tvalid && !m_axis_tready;
+    held_data = m_axis_tdata;
+    held_last = m_axis_tlast;
+    m_axis_tready <= next_ready();
+
+    if (s_axis_tvalid && s_axis_tready && engine_stopped)
+      fail("s_axis beat accepted while CTRL.run is 0");
+    if (window_open && s_axis_tvalid && !s_axis_tready)
+      intake_stalls++;
+    if (s_axis_tvalid && s_axis_tready)
+      accept_beat();
+    if (abandon_read) begin
+      current_read = null;
+      abandon_read = 1'b0;
+    end
+
+    if (!(s_axis_tvalid && !s_axis_tready && current_read != null)) begin
+      if (current_read == null && send_queue.size() != 0) begin
+        current_read = send_queue.pop_front();
+        beat_index = 0;
+      end
+      if (current_read != null && traffic.chance(valid_percent)) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= beat_data(current_read, beat_index);
+        s_axis_tuser <= 5'(beat_bases(current_read, beat_index) - 1);
+        s_axis_tlast <= (32 * (beat_index + 1) >= current_read.length());
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // APB master
+  event apb_setup_sampled;
+  bit apb_aborted = 1'b0;
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle = 0;
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error, input bit immediate = 1'b0);
+    int waited = 0;
+
+    if (!immediate)
+      @(posedge pclk);
+    apb_start_cycle = cycle;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+
+    @(posedge pclk);
+    ->apb_setup_sampled;
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && presetn && waited < APB_TIMEOUT);
+
+    apb_aborted = !presetn;
+    read_data = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (apb_aborted) begin
+      read_data = 0;
+      error = 1'b1;
+    end else if (waited >= APB_TIMEOUT) begin
+      fail($sformatf("APB %s of 0x%03h: no pready in %0d pclk cycles", write ? "write" : "read", address, APB_TIMEOUT));
+      error = 1'b1;
+    end
+    apb_end_cycle = cycle;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data, string what);
+    bit [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, unused, error);
+    if (error)
+      fail($sformatf("%s: write of %08h to 0x%03h ended with pslverr", what, data, address));
+  endtask
+
+  task automatic refused_write(bit [11:0] address, bit [31:0] data, string what);
+    bit [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, unused, error);
+    if (!error)
+      fail($sformatf("%s: write of %08h to 0x%03h was not refused", what, data, address));
+  endtask
+
+  task automatic read_register(input bit [11:0] address, output bit [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'd0, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: 0x%03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+  endtask
+
+  // Engine control
+  bit [31:0] data_low_shadow = 0;
+  bit [31:0] data_high_shadow = 0;
+
+  function automatic bit [31:0] table_command(bit [1:0] operation, int index);
+    return {14'd0, operation, 3'd0, 13'(index)};
+  endfunction
+
+  task automatic status(output bit [31:0] value);
+    read_register(STATUS, value);
+  endtask
+
+  task automatic wait_not_busy();
+    bit [31:0] value;
+    int polls = 0;
+    do begin
+      status(value);
+      polls++;
+    end while (value[1] && polls < 200);
+    if (value[1])
+      fail("STATUS busy never cleared");
+  endtask
+
+  task automatic wait_idle();
+    bit [31:0] value;
+    int polls = 0;
+    do begin
+      status(value);
+      polls++;
+    end while (!value[0] && polls < 200);
+    if (!value[0])
+      fail($sformatf("STATUS idle never set (STATUS %08h)", value));
+  endtask
+
+  task automatic write_bucket(int index, bit [63:0] value);
+    if (value[31:0] != data_low_shadow) begin
+      write_register(TABLE_DATA_LO, value[31:0], "table data");
+      data_low_shadow = value[31:0];
+    end
+    if (value[63:32] != data_high_shadow) begin
+      write_register(TABLE_DATA_HI, value[63:32], "table data");
+      data_high_shadow = value[63:32];
+    end
+    write_register(TABLE_CMD, table_command(OP_WRITE, index), "table write");
+  endtask
+
+  task automatic read_bucket(input int index, output bit [63:0] value);
+    write_register(TABLE_CMD, table_command(OP_READ, index), "table read");
+    read_register(TABLE_DATA_LO, value[31:0]);
+    read_register(TABLE_DATA_HI, value[63:32]);
+    data_low_shadow = value[31:0];
+    data_high_shadow = value[63:32];
+  endtask
+
+  // Bulk loads run pclk at 2 ns to save simulation time. Every other access sees the 10 ns clock.
+  task automatic load_tables();
+    int indexes[$];
+    real saved_period = pclk_period_ns;
+    foreach (model.changed[index])
+      indexes.push_back(index);
+    pclk_period_ns = 2.0;
+    foreach (indexes[i])
+      write_bucket(indexes[i], model.word(indexes[i]));
+    pclk_period_ns = saved_period;
+    model.changed.delete();
+    note($sformatf("%0d bucket words loaded", indexes.size()));
+  endtask
+
+  task automatic clear_tables();
+    write_register(TABLE_CMD, table_command(OP_CLEAR, 0), "table clear");
+    wait_not_busy();
+    model.clear();
+  endtask
+
+  task automatic set_positions();
+    write_register(POSITION, model.position_register(), "position");
+  endtask
+
+  task automatic set_run(bit run);
+    if (run)
+      engine_stopped = 1'b0;
+    write_register(CTRL, {31'd0, run}, "run");
+    if (!run)
+      engine_stopped = 1'b1;
+  endtask
+
+  function automatic void random_positions();
+    model.p1 = 4'(rng.below(16));
+    foreach (model.p2[b]) begin
+      do
+        model.p2[b] = 4'(rng.below(16));
+      while (model.p2[b] == model.p1);
+    end
+  endfunction
+
+  function automatic bit traffic_done();
+    return send_queue.size() == 0 && current_read == null && pending.size() == 0;
+  endfunction
+
+  task automatic wait_results(longint limit = 100000);
+    longint deadline = cycle + limit;
+    while (!traffic_done() && cycle < deadline)
+      @(posedge clk);
+    if (!traffic_done()) begin
+      fail($sformatf("no progress: %0d reads unsent, %0d in flight after %0d cycles",
+                     send_queue.size() + (current_read != null), pending.size(), limit));
+      if (pending.size() != 0)
+        fail($sformatf("oldest read in flight: read %0d, %0d bases, first beat at cycle %0d, %0d result beats seen",
+                       pending[0].number, pending[0].length(), pending[0].accepted_cycle, result_beat));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int count);
+    longint deadline = cycle + 50000;
+    while (first_beats_accepted < count && cycle < deadline)
+      @(posedge clk);
+    if (first_beats_accepted < count) begin
+      fail($sformatf("intake stalled at %0d reads, waiting for %0d", first_beats_accepted, count));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_in_flight(int count);
+    longint deadline = cycle + 50000;
+    while (pending.size() != count && cycle < deadline)
+      @(posedge clk);
+    if (pending.size() != count)
+      fail($sformatf("%0d reads in flight, waiting for %0d", pending.size(), count));
+  endtask
+
+  // Core reset discards every read in flight, so the bench forgets them too
+  function automatic void forget_reads();
+    engine_stopped = 1'b1;
+    pending.delete();
+    result_beat = 0;
+    abandon_read = 1'b1;
+    data_low_shadow = 0;
+    data_high_shadow = 0;
+    model.reset_positions();
+  endfunction
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3)
+      @(posedge pclk);
+    #(pclk_period_ns / 4.0) presetn = 1'b1;
+    @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // Reads and targets
+  read_item targets[$];
+
+  function automatic read_item random_read(int length);
+    read_item item = new();
+    repeat (length)
+      item.bases.push_back(rng.base());
+    return item;
+  endfunction
+
+  function automatic read_item uniform_read(int length, base_t base);
+    read_item item = new();
+    repeat (length)
+      item.bases.push_back(base);
+    return item;
+  endfunction
+
+  function automatic read_item target_read(int length);
+    read_item target = targets[rng.below(targets.size())];
+    read_item item = new();
+    int start;
+    if (length > target.length())
+      return random_read(length);
+    start = rng.below(target.length() - length + 1);
+    for (int i = 0; i < length; i++)
+      item.bases.push_back(target.bases[start + i]);
+    return item;
+  endfunction
+
+  // Every k-mer of a target goes into the tables with the target's class
+  function automatic void make_targets(int count, int length);
+    int refused = 0;
+    targets.delete();
+    for (int t = 0; t < count; t++) begin
+      read_item target = random_read(length);
+      int class_number = 1 + t % 15;
+      for (int start = 0; start + 16 <= length; start++)
+        if (!model.insert(target.kmer(start), class_number))
+          refused++;
+      targets.push_back(target);
+    end
+    if (refused != 0)
+      note($sformatf("%0d target k-mers found their bucket full and stay misses", refused));
+  endfunction
+
+  // Each submission is a copy, so one read can be in flight several times. Expected scores are taken when its
+  // first beat is accepted, under the positions and tables of that moment.
+  read_item last_submitted = null;
+
+  function automatic void submit(read_item item);
+    read_item copy = new();
+    copy.bases = item.bases;
+    copy.number = reads_submitted++;
+    copy.complete = 1'b0;
+    send_queue.push_back(copy);
+    last_submitted = copy;
+  endfunction
+
+  function automatic read_item mixed_read(int target_percent, int length);
+    if (targets.size() != 0 && rng.chance(target_percent))
+      return target_read(length);
+    return random_read(length);
+  endfunction
+
+  task automatic start_with_targets(int count, int length);
+    power_on_reset();
+    clear_tables();
+    random_positions();
+    set_positions();
+    make_targets(count, length);
+    load_tables();
+    set_run(1'b1);
+  endtask
+
+  // Sustained 150-base reads from the targets
+  task automatic test_workload();
+    int reads = 360;
+    longint start_cycle;
+    longint start_kmers;
+    realtime start_time;
+    longint end_cycle;
+    longint end_kmers;
+    realtime end_time;
+    real rate;
+
+    watchdog_cycles = 200000;
+    start_with_targets(8, 165);
+    ready_percent = 92;
+    ready_stretch = 3;
+    for (int i = 0; i < reads; i++)
+      submit(mixed_read(90, 150));
+
+    wait_accepted(reads / 5);
+    start_cycle = cycle;
+    start_kmers = kmers_accepted;
+    start_time = $realtime;
+    window_open = 1'b1;
+    wait_accepted(4 * reads / 5);
+    window_open = 1'b0;
+    end_cycle = cycle;
+    end_kmers = kmers_accepted;
+    end_time = $realtime;
+    wait_results();
+
+    rate = real'(end_kmers - start_kmers) / real'(end_cycle - start_cycle);
+    $display("FIGURE kmers_per_cycle %0.2f", rate);
+    $display("FIGURE window_start_ns %0.1f", start_time);
+    $display("FIGURE window_end_ns %0.1f", end_time);
+    note($sformatf("intake stalled in %0d of %0d window cycles", intake_stalls, end_cycle - start_cycle));
+    if (rate < 11.0)
+      note($sformatf("sustained rate %0.2f k-mers per cycle is below the 11.0 target", rate));
+  endtask
+
+  // Reads around the one-beat and two-beat boundaries
+  task automatic test_lengths();
+    int lengths[$] = '{1, 15, 16, 17, 20, 31, 32, 33, 47, 48, 63, 64, 65, 150};
+
+    watchdog_cycles = 200000;
+    start_with_targets(4, 200);
+
+    foreach (lengths[i]) begin
+      submit(target_read(lengths[i]));
+      wait_results();
+      submit(random_read(lengths[i]));
+      wait_results();
+    end
+
+    ready_percent = 80;
+    ready_stretch = 6;
+    valid_percent = 90;
+    for (int i = 0; i < 120; i++) begin
+      if (rng.chance(50))
+        submit(mixed_read(80, lengths[rng.below(lengths.size())]));
+      else
+        submit(mixed_read(80, rng.chance(50) ? 150 : rng.pick(151, 200)));
+    end
+    wait_results();
+
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int i = 0; i < 80; i++)
+      submit(mixed_read(70, rng.pick(1, 20)));
+    wait_results();
+  endtask
+
+  // With P1 = 0 and every P2 = 15 a k-mer goes to bank base[0] and sub-bank base[15], so equal bases 0 to 7
+  // and equal bases 15 to 22 send eight consecutive k-mers to one sub-bank.
+  function automatic read_item hazard_read(base_t bank, base_t subbank);
+    read_item item = new();
+    for (int i = 0; i < 23; i++)
+      item.bases.push_back(i < 8 ? bank : (i >= 15 ? subbank : rng.base()));
+    return item;
+  endfunction
+
+  // Classes from words 1 and 2 with a few misses, so same-word hits come at every spacing
+  function automatic void insert_hazard_kmers(read_item item);
+    int choices[$] = '{4, 5, 4, 8, 9, 4, 8, 0};
+    for (int start = 0; start + 16 <= item.length(); start++) begin
+      int class_number = choices[rng.below(choices.size())];
+      if (class_number != 0)
+        void'(model.insert(item.kmer(start), class_number));
+    end
+  endfunction
+
+  // Counter-word hazards
+  task automatic test_hazards();
+    read_item pool[$];
+    read_item item;
+    int classes[4] = '{4, 8, 4, 5};
+
+    watchdog_cycles = 300000;
+    power_on_reset();
+    clear_tables();
+    model.p1 = 0;
+    foreach (model.p2[b])
+      model.p2[b] = 15;
+    set_positions();
+
+    // Word 1, word 2, word 1 on one tag
+    item = hazard_read(2'd1, 2'd2);
+    for (int start = 0; start < 8; start++)
+      void'(model.insert(item.kmer(start), classes[start % 4]));
+    pool.push_back(item);
+
+    for (int i = 0; i < 15; i++) begin
+      item = hazard_read(2'd1, 2'd2);
+      insert_hazard_kmers(item);
+      pool.push_back(item);
+    end
+    for (int i = 0; i < 8; i++) begin
+      item = hazard_read(rng.base(), rng.base());
+      insert_hazard_kmers(item);
+      pool.push_back(item);
+    end
+
+    // A run of equal bases repeats one k-mer, so one word is hit every cycle
+    item = uniform_read(16, 2'd0);
+    void'(model.insert(item.kmer(0), 6));
+    item = uniform_read(16, 2'd3);
+    void'(model.insert(item.kmer(0), 15));
+
+    load_tables();
+    set_run(1'b1);
+
+    foreach (pool[i]) begin
+      submit(pool[i]);
+      wait_results();
+    end
+
+    for (int group = 2; group <= 4; group++) begin
+      repeat (6) begin
+        for (int i = 0; i < group; i++)
+          submit(pool[rng.below(16)]);
+        wait_results();
+      end
+    end
+
+    valid_percent = 90;
+    ready_percent = 85;
+    ready_stretch = 4;
+    repeat (300)
+      submit(pool[rng.below(pool.size())]);
+    wait_results();
+
+    valid_percent = 100;
+    for (int base = 0; base < 4; base++)
+      submit(uniform_read(rng.pick(17, 120), base_t'(base)));
+    repeat (20) begin
+      submit(uniform_read(rng.pick(16, 100), rng.base()));
+      submit(pool[rng.below(pool.size())]);
+    end
+    wait_results();
+
+    test_saturation();
+  endtask
+
+  // A 64-base period repeated past 65,535 k-mers saturates the count and the class sum
+  task automatic test_saturation();
+    read_item period = random_read(64);
+    read_item item = new();
+
+    for (int i = 0; i < 65600; i++)
+      item.bases.push_back(period.bases[i % 64]);
+
+    set_run(1'b0);
+    wait_idle();
+    for (int start = 0; start < 64; start++)
+      void'(model.insert(item.kmer(start), 9));
+    load_tables();
+    set_run(1'b1);
+
+    ready_percent = 100;
+    submit(item);
+    item = last_submitted;
+    wait_results(60000);
+    if (item.expected[15:0] != 16'hffff || item.expected[16*9 +: 16] != 16'hffff)
+      fail("saturation read does not reach 65535 in the reference model");
+  endtask
+
+  // Tag reuse with no counter write between the drain and the next hit
+  task automatic test_reuse();
+    read_item hit;
+    read_item second;
+    bit seen[int];
+
+    watchdog_cycles = 200000;
+    power_on_reset();
+    clear_tables();
+    random_positions();
+    set_positions();
+
+    // First k-mer per sub-bank hits, every later one there misses
+    hit = random_read(150);
+    second = random_read(150);
+    for (int start = 0; start + 16 <= 150; start++) begin
+      int unit = model.unit_of(hit.kmer(start));
+      if (!seen.exists(unit)) begin
+        seen[unit] = 1'b1;
+        void'(model.insert(hit.kmer(start), 5));
+      end
+    end
+    seen.delete();
+    for (int start = 0; start + 16 <= 150; start++) begin
+      int unit = model.unit_of(second.kmer(start));
+      if (!seen.exists(unit)) begin
+        seen[unit] = 1'b1;
+        void'(model.insert(second.kmer(start), 6));
+      end
+    end
+    load_tables();
+    set_run(1'b1);
+
+    // One read in flight at a time, so any tag order reuses a tag with only misses between
+    repeat (3) begin
+      submit(hit);
+      wait_results();
+      repeat (31) begin
+        submit(random_read(150));
+        wait_results();
+      end
+    end
+    repeat (12) begin
+      submit(rng.chance(50) ? hit : second);
+      wait_results();
+    end
+
+    ready_percent = 70;
+    ready_stretch = 10;
+    repeat (40) begin
+      submit(hit);
+      submit(random_read(rng.pick(16, 60)));
+      submit(second);
+      submit(random_read(150));
+    end
+    wait_results();
+  endtask
+
+  // Long stalls on the result port
+  task automatic test_backpressure();
+    bit [31:0] value;
+
+    watchdog_cycles = 200000;
+    start_with_targets(4, 180);
+
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b0;
+    repeat (60)
+      submit(mixed_read(85, 150));
+    wait_in_flight(TAGS);
+    wait_cycles(600);
+    status(value);
+    if (int'(value[13:8]) != TAGS || value[0])
+      fail($sformatf("STATUS %08h with %0d reads in flight and results stalled", value, pending.size()));
+    if (first_beats_accepted != TAGS)
+      fail($sformatf("%0d reads accepted with results stalled, expected %0d", first_beats_accepted, TAGS));
+    wait_cycles(2000);
+
+    ready_forced = 1'b0;
+    ready_percent = 100;
+    wait_cycles(150);
+    ready_forced = 1'b1;
+    wait_cycles(1500);
+    ready_forced = 1'b0;
+    wait_results();
+
+    ready_percent = 25;
+    ready_stretch = 300;
+    valid_percent = 80;
+    repeat (100)
+      submit(mixed_read(85, rng.chance(80) ? 150 : rng.pick(1, 64)));
+    wait_results(200000);
+
+    ready_percent = 50;
+    ready_stretch = 1;
+    repeat (40)
+      submit(mixed_read(85, 150));
+    wait_results();
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic assert_core_reset_in_traffic(bit hold_result);
+    bit [31:0] unused;
+    bit error;
+    int edges = 0;
+
+    if (hold_result) begin
+      ready_forced = 1'b1;
+      ready_forced_value = 1'b0;
+      while (m_axis_tvalid !== 1'b1 && edges < 20000) begin
+        @(posedge clk);
+        edges++;
+      end
+    end
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #0.3;
+      edges++;
+    end while (!(s_axis_tvalid && s_axis_tready) && edges < 5000);
+    if (!(s_axis_tvalid && s_axis_tready))
+      fail("core reset: intake never ready");
+    if (hold_result && !m_axis_tvalid)
+      fail("core reset: no result beat pending");
+
+    // Between edges, with a beat offered and the pending result made acceptable at the same moment
+    if (hold_result)
+      ready_forced_value = 1'b1;
+    rst_n = 1'b0;
+    #0.05;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("core reset asserted: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+    forget_reads();
+
+    // Access during the core reset
+    repeat (4)
+      @(posedge pclk);
+    apb_transfer(1'b0, CTRL, 32'd0, unused, error);
+    if (!error)
+      fail("APB read during core reset ended without pslverr");
+    apb_transfer(1'b1, POSITION, 32'h0000_2310, unused, error);
+    if (!error)
+      fail("APB write during core reset ended without pslverr");
+    ready_forced = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #0.3 rst_n = 1'b1;
+  endtask
+
+  // The first access after a reset may still be refused, but it is never half done
+  task automatic first_write_after_reset(bit [11:0] address, bit [31:0] data, bit [31:0] mask);
+    bit [31:0] unused;
+    bit [31:0] value;
+    bit error;
+    int tries = 0;
+
+    apb_transfer(1'b1, address, data, unused, error, 1'b1);
+    note($sformatf("write to 0x%03h in the first APB cycle after reset: pslverr %b", address, error));
+    read_register(address, value);
+    if (error && (value & mask) == (data & mask))
+      fail($sformatf("write to 0x%03h refused with pslverr but took effect", address));
+    if (!error && (value & mask) != (data & mask))
+      fail($sformatf("write to 0x%03h accepted but reads %08h", address, value));
+    while ((value & mask) != (data & mask) && tries < 8) begin
+      write_register(address, data, "retry after reset");
+      read_register(address, value);
+      tries++;
+    end
+  endtask
+
+  task automatic first_read_after_reset(bit [11:0] address, bit [31:0] expected, bit [31:0] mask);
+    bit [31:0] value;
+    bit error;
+    apb_transfer(1'b0, address, 32'd0, value, error, 1'b1);
+    note($sformatf("read of 0x%03h in the first APB cycle after reset: pslverr %b", address, error));
+    if (!error && (value & mask) != (expected & mask))
+      fail($sformatf("read of 0x%03h in the first cycle after reset gives %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+
+    watchdog_cycles = 200000;
+    start_with_targets(4, 180);
+    ready_percent = 85;
+    ready_stretch = 3;
+    repeat (50)
+      submit(mixed_read(85, rng.chance(70) ? 150 : rng.pick(10, 100)));
+    wait_accepted(12);
+
+    // A replayed last access would bring this value back after the reset
+    write_register(TABLE_DATA_LO, 32'h5a5a_0f0f, "data before reset");
+    assert_core_reset_in_traffic(1'b0);
+
+    // The first beat of the next read stays offered through the release
+    random_positions();
+    release_core_reset();
+    first_write_after_reset(POSITION, model.position_register(), POSITION_MASK);
+    wait_cycles(40);
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after core reset");
+    expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO after core reset");
+    expect_register(TABLE_DATA_HI, 32'd0, 32'hffff_ffff, "TABLE_DATA_HI after core reset");
+    expect_register(STATUS, 32'h0000_0001, 32'h0000_3f03, "STATUS after core reset");
+    if (pending.size() != 0)
+      fail("core reset: a beat was accepted while stopped");
+
+    // Tables keep their contents, so the old targets still hit
+    ready_percent = 90;
+    set_run(1'b1);
+    wait_results();
+
+    // Second reset with a result beat pending, where a replayed run write would show in CTRL
+    repeat (40)
+      submit(mixed_read(85, 150));
+    wait_accepted(reads_submitted - 30);
+    write_register(CTRL, 32'd1, "run before reset");
+    assert_core_reset_in_traffic(1'b1);
+    release_core_reset();
+    first_read_after_reset(POSITION, POSITION_RESET, POSITION_MASK);
+    wait_cycles(40);
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after second core reset");
+    expect_register(POSITION, POSITION_RESET, POSITION_MASK, "POSITION after second core reset");
+    random_positions();
+    set_positions();
+    set_run(1'b1);
+    wait_results();
+
+    status(value);
+    if (value[13:8] != 0)
+      fail($sformatf("tags in use after traffic: STATUS %08h", value));
+  endtask
+
+  // APB reset alone, during an access and during stream traffic
+  task automatic presetn_during_access(bit write, bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    fork
+      apb_transfer(write, address, data, unused, error);
+      begin
+        @(apb_setup_sampled);
+        @(negedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    if (!apb_aborted)
+      note("APB access ended before presetn");
+    repeat (3)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit [31:0] original;
+    bit [31:0] interrupted;
+    bit [31:0] unused;
+    bit error;
+
+    watchdog_cycles = 200000;
+    start_with_targets(3, 160);
+    set_run(1'b0);
+    wait_idle();
+
+    // Interrupted POSITION write, stopped engine
+    original = model.position_register();
+    random_positions();
+    interrupted = model.position_register();
+    presetn_during_access(1'b1, POSITION, interrupted);
+    apb_transfer(1'b0, POSITION, 32'd0, value, error, 1'b1);
+    note($sformatf("read in the first APB cycle after presetn: pslverr %b", error));
+    if (!error && (value & POSITION_MASK) != (original & POSITION_MASK) && (value & POSITION_MASK) != (interrupted & POSITION_MASK))
+      fail($sformatf("POSITION %08h after an interrupted write of %08h over %08h", value, interrupted, original));
+    random_positions();
+    set_positions();
+    wait_cycles(100);
+    expect_register(POSITION, model.position_register(), POSITION_MASK, "POSITION after presetn");
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after presetn");
+
+    // An invented write of zero to CTRL would stop the stream
+    set_run(1'b1);
+    ready_percent = 90;
+    repeat (40)
+      submit(mixed_read(85, 150));
+    wait_accepted(8);
+    presetn_during_access(1'b0, STATUS, 32'd0);
+    apb_transfer(1'b1, TABLE_DATA_LO, 32'h1234_5678, unused, error, 1'b1);
+    note($sformatf("write in the first APB cycle after presetn: pslverr %b", error));
+    if (error)
+      write_register(TABLE_DATA_LO, 32'h1234_5678, "data after presetn");
+    expect_register(TABLE_DATA_LO, 32'h1234_5678, 32'hffff_ffff, "TABLE_DATA_LO after presetn");
+    expect_register(CTRL, 32'd1, 32'h1, "CTRL after presetn in traffic");
+
+    wait_accepted(20);
+    presetn_during_access(1'b1, TABLE_DATA_HI, 32'hcafe_0001);
+    wait_cycles(200);
+    read_register(TABLE_DATA_HI, value);
+    if (value != 32'hcafe_0001 && value != data_high_shadow)
+      fail($sformatf("TABLE_DATA_HI %08h after an interrupted write", value));
+    write_register(TABLE_DATA_HI, 32'h0bad_f00d, "data after presetn");
+    wait_cycles(300);
+    expect_register(TABLE_DATA_HI, 32'h0bad_f00d, 32'hffff_ffff, "TABLE_DATA_HI, no replay");
+    expect_register(CTRL, 32'd1, 32'h1, "CTRL after second presetn");
+    wait_results();
+
+    // Core reset during an APB access ends it with pslverr
+    repeat (20)
+      submit(mixed_read(85, 150));
+    wait_accepted(reads_submitted - 15);
+    fork
+      apb_transfer(1'b1, TABLE_DATA_LO, 32'h7777_0000, unused, error);
+      begin
+        @(apb_setup_sampled);
+        #0.2 rst_n = 1'b0;
+        forget_reads();
+      end
+    join
+    if (!error)
+      fail("core reset during an APB write: no pslverr");
+    apb_transfer(1'b0, STATUS, 32'd0, unused, error);
+    if (!error)
+      fail("APB read during core reset: no pslverr");
+    release_core_reset();
+    first_read_after_reset(CTRL, 32'd0, 32'h1);
+    wait_cycles(100);
+    expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO after core reset");
+    random_positions();
+    set_positions();
+    set_run(1'b1);
+    wait_results();
+  endtask
+
+  // Register access, table commands and refusals
+  task automatic test_config();
+    bit [31:0] value;
+    bit [63:0] word;
+    bit [63:0] written[int];
+    int indexes[$];
+    longint clear_start;
+    longint clear_end;
+    longint busy_start = 0;
+    bit [11:0] unmapped[$] = '{12'h00c, 12'h01c, 12'h020, 12'h100, 12'hffc};
+
+    watchdog_cycles = 300000;
+    power_on_reset();
+
+    // Reset values
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL reset");
+    expect_register(STATUS, 32'h0000_0001, 32'h0000_3f03, "STATUS reset");
+    expect_register(POSITION, POSITION_RESET, POSITION_MASK, "POSITION reset");
+    expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO reset");
+    expect_register(TABLE_DATA_HI, 32'd0, 32'hffff_ffff, "TABLE_DATA_HI reset");
+    expect_register(TABLE_CMD, 32'd0, 32'hffff_ffff, "TABLE_CMD reads 0");
+
+    // Clear and refusals while busy
+    write_register(TABLE_CMD, table_command(OP_CLEAR, 0), "table clear");
+    clear_start = apb_start_cycle;
+    clear_end = apb_end_cycle;
+    if (clear_end - clear_start > 200)
+      fail($sformatf("clear access took %0d cycles instead of ending at once", clear_end - clear_start));
+    status(value);
+    if (!value[1])
+      fail($sformatf("STATUS %08h right after a clear", value));
+    refused_write(CTRL, 32'd1, "run while busy");
+    refused_write(TABLE_CMD, table_command(OP_WRITE, 5), "table write while busy");
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after refused run");
+
+    // STATUS is sampled somewhere inside each access, which bounds the busy time from both sides
+    do begin
+      busy_start = apb_start_cycle;
+      status(value);
+    end while (value[1] && cycle < clear_end + 2000);
+    if (value[1])
+      fail("clear never finished");
+    else if (apb_end_cycle < clear_start + 256)
+      fail($sformatf("clear finished within %0d cycles", apb_end_cycle - clear_start));
+    else if (busy_start > clear_end + 256 + 8)
+      fail($sformatf("clear still busy %0d cycles after it was issued", busy_start - clear_end));
+
+    write_register(TABLE_CMD, table_command(OP_CLEAR, 0), "table clear");
+    refused_write(POSITION, 32'h0022_2201, "POSITION while busy");
+    refused_write(TABLE_CMD, table_command(OP_READ, 7), "table read while busy");
+    wait_not_busy();
+    expect_register(POSITION, POSITION_RESET, POSITION_MASK, "POSITION after refused write");
+
+    // Write and read back one word in every bank, sub-bank and macro
+    for (int unit = 0; unit < 32; unit++) begin
+      int index = unit * 256 + (unit == 0 ? 0 : (unit == 31 ? 255 : rng.below(256)));
+      word = {rng.next()};
+      written[index] = word;
+      write_bucket(index, word);
+      model.set_word(index, word);
+      indexes.push_back(index);
+    end
+    model.changed.delete();
+    foreach (indexes[i]) begin
+      read_bucket(indexes[i], word);
+      if (word != written[indexes[i]])
+        fail($sformatf("bucket word %04h reads %016h, written %016h", indexes[i], word, written[indexes[i]]));
+    end
+
+    // Refused while running
+    write_register(POSITION, 32'h0032_1004, "POSITION while stopped");
+    set_run(1'b1);
+    refused_write(POSITION, 32'h0011_1100, "POSITION while running");
+    refused_write(TABLE_CMD, table_command(OP_WRITE, 3), "table write while running");
+    write_register(TABLE_DATA_LO, 32'h0f0f_0f0f, "data while running");
+    write_register(TABLE_DATA_HI, 32'hf0f0_f0f0, "data while running");
+    refused_write(TABLE_CMD, table_command(OP_READ, indexes[3]), "table read while running");
+    expect_register(TABLE_DATA_LO, 32'h0f0f_0f0f, 32'hffff_ffff, "data after refused table read");
+    expect_register(TABLE_DATA_HI, 32'hf0f0_f0f0, 32'hffff_ffff, "data after refused table read");
+    refused_write(TABLE_CMD, table_command(OP_CLEAR, 0), "clear while running");
+    expect_register(POSITION, 32'h0032_1004, POSITION_MASK, "POSITION after refused writes");
+    expect_register(STATUS, 32'h0000_0000, 32'h0000_3f03, "STATUS while running");
+
+    // Refused while stopped with reads in flight
+    model.p1 = 4'h4;
+    model.p2 = '{4'h0, 4'h1, 4'h2, 4'h3};
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b0;
+    repeat (3)
+      submit(random_read(40));
+    wait_in_flight(3);
+    while (current_read != null)
+      @(posedge clk);
+    set_run(1'b0);
+    status(value);
+    if (value[0] || value[13:8] != 3)
+      fail($sformatf("STATUS %08h, stopped with 3 reads in flight", value));
+    refused_write(POSITION, 32'h0011_1100, "POSITION while not idle");
+    refused_write(TABLE_CMD, table_command(OP_WRITE, 3), "table write while not idle");
+    refused_write(TABLE_CMD, table_command(OP_CLEAR, 0), "clear while not idle");
+    submit(random_read(20));
+    wait_cycles(200);
+    if (first_beats_accepted != 3)
+      fail("a read was accepted while stopped");
+    ready_forced = 1'b0;
+    ready_percent = 100;
+    wait_in_flight(0);
+    wait_idle();
+    set_run(1'b1);
+    wait_results();
+    set_run(1'b0);
+    wait_idle();
+
+    // Malformed commands and positions
+    refused_write(POSITION, 32'h0011_1101, "P2 equal to P1 in bank 0");
+    refused_write(POSITION, 32'h0090_0009, "P2 equal to P1 in bank 3");
+    refused_write(POSITION, 32'h00ff_ff0f, "every P2 equal to P1");
+    refused_write(TABLE_CMD, table_command(2'd0, 9), "table op 0");
+    expect_register(POSITION, 32'h0032_1004, POSITION_MASK, "POSITION after refused writes");
+    read_bucket(indexes[9], word);
+    if (word != written[indexes[9]])
+      fail("bucket changed by a refused command");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      bit error;
+      apb_transfer(1'b0, unmapped[i], 32'd0, value, error);
+      if (!error || value != 0)
+        fail($sformatf("read of unmapped 0x%03h: pslverr %b data %08h", unmapped[i], error, value));
+      refused_write(unmapped[i], 32'hffff_ffff, "unmapped write");
+    end
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after unmapped writes");
+    expect_register(POSITION, 32'h0032_1004, POSITION_MASK, "POSITION after unmapped writes");
+    expect_register(TABLE_DATA_LO, word[31:0], 32'hffff_ffff, "TABLE_DATA_LO after unmapped writes");
+
+    // Clear empties every bucket
+    clear_tables();
+    foreach (indexes[i]) begin
+      if (i % 4 == 0) begin
+        read_bucket(indexes[i], word);
+        if (word != 0)
+          fail($sformatf("bucket word %04h reads %016h after a clear", indexes[i], word));
+      end
+    end
+
+    // The engine uses what was loaded
+    model.p1 = 4'h4;
+    model.p2 = '{4'h0, 4'h1, 4'h2, 4'h3};
+    make_targets(2, 60);
+    load_tables();
+    set_run(1'b1);
+    repeat (12)
+      submit(target_read(rng.pick(16, 60)));
+    wait_results();
+  endtask
+
+  // Intake to first result beat for single k-mers on an idle engine
+  task automatic test_latency();
+    read_item item;
+    int worst = 0;
+    int best = 1 << 30;
+    int latency;
+
+    watchdog_cycles = 100000;
+    start_with_targets(4, 80);
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b1;
+
+    for (int i = 0; i < 40; i++) begin
+      submit(i % 4 == 3 ? random_read(16) : target_read(16));
+      item = last_submitted;
+      wait_results();
+      latency = int'(item.result_cycle - item.accepted_cycle);
+      worst = latency > worst ? latency : worst;
+      best = latency < best ? latency : best;
+      wait_cycles(20);
+    end
+
+    note($sformatf("intake to first result beat: %0d to %0d cycles", best, worst));
+    $display("FIGURE latency_to_result_cycles %0d", worst);
+  endtask
+
+  // Mixed random traffic with reconfiguration between phases
+  task automatic test_random();
+    watchdog_cycles = 300000;
+    start_with_targets(3, 140);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      valid_percent = rng.pick(50, 100);
+      ready_percent = rng.pick(40, 100);
+      ready_stretch = rng.pick(1, 40);
+      repeat (70) begin
+        int kind = rng.below(10);
+        if (kind < 3)
+          submit(mixed_read(70, rng.pick(1, 48)));
+        else if (kind < 8)
+          submit(mixed_read(85, rng.pick(49, 140)));
+        else
+          submit(random_read(rng.pick(141, 500)));
+      end
+
+      // Stop in mid-traffic
+      wait_accepted(reads_submitted - 40);
+      set_run(1'b0);
+      wait_cycles(rng.pick(50, 500));
+      set_run(1'b1);
+      wait_results();
+
+      set_run(1'b0);
+      wait_idle();
+      random_positions();
+      set_positions();
+      if (phase == 1) begin
+        clear_tables();
+        make_targets(3, 140);
+      end else begin
+        repeat (20) begin
+          read_item extra = random_read(16);
+          void'(model.insert(extra.kmer(0), rng.pick(1, 15)));
+        end
+      end
+      load_tables();
+      set_run(1'b1);
+    end
+
+    repeat (30)
+      submit(mixed_read(80, rng.pick(1, 140)));
+    wait_results();
+  endtask
+
+  // Run
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed));
+    traffic = new(longint'(seed) + 1000);
+    model = new();
+
+    case (test_name)
+      "workload": test_workload();
+      "lengths": test_lengths();
+      "hazards": test_hazards();
+      "reuse": test_reuse();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "config": test_config();
+      "latency": test_latency();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    if (pending.size() != 0 || m_axis_tvalid === 1'b1)
+      fail("result beats left over at the end of the run");
+    note($sformatf("%0d reads, %0d results, %0d k-mers", reads_submitted, reads_completed, kmers_accepted));
+    finish_run();
+  end
+
+endmodule
