@@ -1,0 +1,90 @@
+# Project checks: latency, four-state reset and scan shift
+
+KSE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KSE_CHECKS_BUILD ?= $(KSE_CHECKS_ROOT)/build/checks
+KSE_CHECK_SEED ?= 1
+KSE_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# Limits
+KSE_LATENCY_LIMIT ?= 14
+
+# Sources
+# The clock gate wraps a kit cell, so RTL runs read the kit's sequential models in place.
+KSE_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KSE_CELL_MODEL_FILES := $(wildcard $(KSE_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
+KSE_CHECK_RTL ?= $(KSE_CHECKS_ROOT)/rtl/kse_pkg.sv \
+  $(filter-out %/kse_pkg.sv,$(sort $(wildcard $(KSE_CHECKS_ROOT)/rtl/*.sv))) \
+  $(sort $(wildcard $(KSE_CHECKS_ROOT)/rtl/macros/*.v)) \
+  $(filter %_SEQ_RVT_TT_220101.v,$(KSE_CELL_MODEL_FILES))
+
+include $(KSE_CHECKS_ROOT)/tools/checks.mk
+
+.PHONY: checks check-latency check-reset-x
+checks: check-latency check-reset-x check-scan-kse_bank check-scan-kse_fabric check-scan-kse_top
+
+# Latency and reset
+kse_file_list = mkdir -p $(@D) && printf '%s\n' $(abspath $(1)) > $@
+
+$(KSE_CHECKS_BUILD)/latency/files.f: $(KSE_CHECKS_ROOT)/tests/latency/kse_latency_tb.sv $(KSE_CHECK_RTL) FORCE
+	$(call kse_file_list,$< $(KSE_CHECK_RTL))
+
+$(KSE_CHECKS_BUILD)/reset/files.f: $(KSE_CHECKS_ROOT)/tests/reset/kse_reset_x_tb.sv $(KSE_CHECK_RTL) FORCE
+	$(call kse_file_list,$< $(KSE_CHECK_RTL))
+
+check-latency: $(KSE_CHECKS_BUILD)/latency/files.f
+	$(call kse_check_rtl,$(<D),kse_latency_tb,+latency_limit=$(KSE_LATENCY_LIMIT))
+
+check-reset-x: $(KSE_CHECKS_BUILD)/reset/files.f
+	$(call kse_check_rtl,$(<D),kse_reset_x_tb,)
+
+# Scan
+# The kit has models of its RVT cells only. The other flavours have the same functions, so their models are
+# renamed copies, made at build time outside the repository.
+KSE_SCAN_FLAVOURS := L SL
+KSE_SCAN_MODELS := $(KSE_CHECKS_BUILD)/scan/cells
+KSE_SCAN_MODEL_FILES := $(KSE_CELL_MODEL_FILES) \
+  $(foreach flavour,$(KSE_SCAN_FLAVOURS),$(patsubst $(KSE_CELL_MODELS)/%.v,$(KSE_SCAN_MODELS)/$(flavour)/%.v,$(KSE_CELL_MODEL_FILES)))
+
+define kse_flavour_rules
+$(KSE_SCAN_MODELS)/$(1)/%.v: $(KSE_CELL_MODELS)/%.v
+	mkdir -p $$(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(1)/g' $$< > $$@
+endef
+
+$(foreach flavour,$(KSE_SCAN_FLAVOURS),$(eval $(call kse_flavour_rules,$(flavour))))
+
+# Hardened partitions inside a level, whose chains the level carries through
+KSE_SCAN_PARTS_kse_bank :=
+KSE_SCAN_PARTS_kse_fabric :=
+KSE_SCAN_PARTS_kse_top := kse_bank kse_fabric
+
+kse_placed_db = $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/3_place.odb
+
+define kse_scan_rules
+$(KSE_CHECKS_BUILD)/scan/$(1)/netlist.v: $(call kse_placed_db,$(1)) $(KSE_CHECKS_ROOT)/tests/scan/write_netlist.tcl
+	mkdir -p $$(@D)
+	KSE_DB=$$< KSE_NETLIST=$$@ $$(kse_check_layout) $(KSE_CHECKS_ROOT)/tests/scan/write_netlist.tcl > $$(@D)/netlist.log
+
+$(KSE_CHECKS_BUILD)/scan/$(1)/chains.svh: $(KSE_CHECKS_BUILD)/scan/$(1)/netlist.v $(KSE_CHECKS_ROOT)/tests/scan/scan_chains.py \
+    $(KSE_SCAN_MODEL_FILES) $(foreach part,$(KSE_SCAN_PARTS_$(1)),$(KSE_CHECKS_BUILD)/scan/$(part)/chains.svh)
+	python3 $(KSE_CHECKS_ROOT)/tests/scan/scan_chains.py --netlist $$< --out $$(@D) \
+	  --models $(KSE_SCAN_MODEL_FILES) $(wildcard $(KSE_CHECKS_ROOT)/rtl/macros/*.v) \
+	  --sublevel $(foreach part,$(KSE_SCAN_PARTS_$(1)),$(KSE_CHECKS_BUILD)/scan/$(part)/chains.json) \
+	  || { rm -f $$@; exit 1; }
+
+$(KSE_CHECKS_BUILD)/scan/$(1)/files.f: $(KSE_CHECKS_BUILD)/scan/$(1)/chains.svh FORCE
+	$$(call kse_file_list,$(KSE_CHECKS_ROOT)/tests/scan/kse_scan_tb.sv $$(@D)/netlist.v \
+	  $(foreach part,$(KSE_SCAN_PARTS_$(1)),$(KSE_CHECKS_BUILD)/scan/$(part)/netlist.v) \
+	  $(KSE_SCAN_MODEL_FILES) $(wildcard $(KSE_CHECKS_ROOT)/rtl/macros/*.v))
+
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(KSE_CHECKS_BUILD)/scan/$(1)/files.f
+	cat $$(<D)/chains.txt
+	$$(call kse_check_netlist,$$(<D),kse_scan_tb)
+endef
+
+$(foreach level,kse_bank kse_fabric kse_top,$(eval $(call kse_scan_rules,$(level))))
+
+.PHONY: FORCE
+FORCE:
