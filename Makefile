@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include model/model.mk
+include tests/tests.mk
 
 .PHONY: all bench ci ci-signoff ci-early signoff help
 all: help
