@@ -46,6 +46,7 @@ module kse_subbank
   logic                          drain_ready;
   logic [COUNTER_ADDR_WIDTH-1:0] drain_address;
   logic                          drain_issue;
+  logic                          drain_touched;
   logic                          beat_push;
   logic [BEAT_WIDTH-1:0]         beat_word;
 
@@ -79,6 +80,7 @@ module kse_subbank
     .drain_ready   (drain_ready),
     .drain_address (drain_address),
     .drain_issue   (drain_issue),
+    .drain_touched (drain_touched),
     .beat_push     (beat_push),
     .beat_word     (beat_word),
     .cmp_valid     (cmp_valid),
@@ -93,6 +95,7 @@ module kse_subbank
     .drain_ready   (drain_ready),
     .drain_address (drain_address),
     .drain_issue   (drain_issue),
+    .drain_touched (drain_touched),
     .beat_push     (beat_push),
     .beat_word     (beat_word),
     .out_block     (out_block),

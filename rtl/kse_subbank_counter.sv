@@ -19,6 +19,7 @@ module kse_subbank_counter
   input  logic                          drain_ready,
   input  logic [COUNTER_ADDR_WIDTH-1:0] drain_address,
   output logic                          drain_issue,
+  output logic                          drain_touched,
   output logic                          beat_push,
   output logic [BEAT_WIDTH-1:0]         beat_word,
 
@@ -66,6 +67,14 @@ module kse_subbank_counter
 
   // Read port arbitration
   assign drain_issue = drain_ready && !match_hit;
+
+  // Drain word state
+  // A word that no write has reached since its last drain is zero, so the drain skips its read. A write still
+  // in the pipeline counts as touching it.
+  assign drain_touched = touched[drain_address]
+                       || (read_hit && read_address == drain_address)
+                       || (data_hit && data_address == drain_address)
+                       || (write_enable && write_address == drain_address);
 
   // Counter address register
   always_ff @(posedge clk) begin

@@ -1,7 +1,8 @@
 // Sub-bank drain queue and result beats.
 // Drain commands queue here, and the head command offers its four counter words {tag, beat} in order to the
-// counter read port, which takes one whenever it has no hit. A drain read is only offered while the beat queue
-// has room for it, counting reads still in flight, so the queue never overflows.
+// counter read port, which takes one whenever it has no hit. A word that is not touched needs no read and goes
+// into the queue as a zero beat, once no read is in flight ahead of it. A drain read is only offered while the
+// beat queue has room for it, counting reads still in flight, so the queue never overflows.
 // After 16 cycles in which a read was offered and not taken, the input is blocked for one cycle to force a free slot.
 module kse_subbank_drain
   import kse_pkg::*;
@@ -17,6 +18,7 @@ module kse_subbank_drain
   output logic                          drain_ready,
   output logic [COUNTER_ADDR_WIDTH-1:0] drain_address,
   input  logic                          drain_issue,
+  input  logic                          drain_touched,
   input  logic                          beat_push,
   input  logic [BEAT_WIDTH-1:0]         beat_word,
 
@@ -49,6 +51,9 @@ module kse_subbank_drain
 
   logic [$clog2(WAIT_CYCLES)-1:0] wait_count;
   logic                          waiting;
+  logic                          word_ready;
+  logic                          zero_push;
+  logic                          word_done;
 
   // Command queue
   assign command_pending = (command_write != command_read);
@@ -61,7 +66,7 @@ module kse_subbank_drain
     end else begin
       if (drain_valid)
         command_write <= command_write + 1'b1;
-      if (drain_issue) begin
+      if (word_done) begin
         beat_index <= beat_index + 1'b1;
         if (beat_index == BEAT_INDEX_WIDTH'(BEATS_PER_RESULT - 1))
           command_read <= command_read + 1'b1;
@@ -75,14 +80,19 @@ module kse_subbank_drain
   end
 
   // Read offer, reserving a queue entry per read
-  assign drain_ready = command_pending && (queue_reserved != BEAT_POINTER_WIDTH'(QUEUE_BEATS));
+  assign word_ready = command_pending && (queue_reserved != BEAT_POINTER_WIDTH'(QUEUE_BEATS));
+  assign drain_ready = word_ready && drain_touched;
   assign drain_address = {command_tag[command_read[POINTER_WIDTH-2:0]], beat_index};
+
+  // Zero beat of an untouched word, kept behind any read in flight
+  assign zero_push = word_ready && !drain_touched && (queue_reserved == queue_count);
+  assign word_done = drain_issue || zero_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       queue_reserved <= '0;
     else
-      queue_reserved <= queue_reserved + BEAT_POINTER_WIDTH'(drain_issue) - BEAT_POINTER_WIDTH'(beat_take);
+      queue_reserved <= queue_reserved + BEAT_POINTER_WIDTH'(word_done) - BEAT_POINTER_WIDTH'(beat_take);
   end
 
   // Forced bubble
@@ -106,7 +116,7 @@ module kse_subbank_drain
     if (!rst_n)
       queue_count <= '0;
     else
-      queue_count <= queue_count + BEAT_POINTER_WIDTH'(beat_push) - BEAT_POINTER_WIDTH'(beat_take);
+      queue_count <= queue_count + BEAT_POINTER_WIDTH'(beat_push || zero_push) - BEAT_POINTER_WIDTH'(beat_take);
   end
 
   assign push_entry = queue_count - BEAT_POINTER_WIDTH'(beat_take);
@@ -115,6 +125,8 @@ module kse_subbank_drain
     for (int entry = 0; entry < QUEUE_BEATS; entry++) begin
       if (beat_push && push_entry == BEAT_POINTER_WIDTH'(entry))
         queue_data[entry] <= beat_word;
+      else if (zero_push && push_entry == BEAT_POINTER_WIDTH'(entry))
+        queue_data[entry] <= '0;
       else if (beat_take && entry + 1 < QUEUE_BEATS)
         queue_data[entry] <= queue_data[entry + 1];
     end
@@ -129,5 +141,8 @@ module kse_subbank_drain
 
   assert property (@(posedge clk) disable iff (!rst_n)
     beat_take |-> beat_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_push && zero_push));
 
 endmodule
