@@ -10,6 +10,9 @@
 # fwd_credit is the exception. The allocators use it in the cycle it arrives, so it gets the bank's
 # 130 ps from its clock to its port and 40 ps of wire, an input delay of 170 that leaves the allocator
 # 909 - 170 - 25 = 714 ps.
+# lane_credit is the same kind of input on the top's side, where each lane uses it in the cycle it arrives.
+# Its output delay of 754 holds the fabric to 130 ps from its clock to its port, as the bank is held for
+# fwd_credit.
 
 source /opt/signoff/sdc.tcl
 
@@ -46,6 +49,9 @@ set_input_delay {*}$outside -max 400 [get_ports {lane_valid* lane_flit*}]
 # Credits from the banks' input buffers
 set_input_delay {*}$outside -max 170 [get_ports fwd_credit*]
 
-# Lane credits, forward flits, reverse credits and scores
+# Forward flits, reverse credits and scores
 set_output_delay {*}$outside -max 500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Credits to the top's lanes
+set_output_delay {*}$outside -max 754 [get_ports lane_credit*]

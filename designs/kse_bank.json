@@ -60,9 +60,11 @@
       "+test=apb_reset",
       "+test=config",
       "+test=latency",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kse_function.py",

@@ -71,8 +71,10 @@
       "+test=apb_reset",
       "+test=config",
       "+test=latency",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kse_function.py",

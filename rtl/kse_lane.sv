@@ -33,7 +33,6 @@ module kse_lane
 
   localparam int CREDIT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
-  logic credit_return;
   logic [CREDIT_WIDTH-1:0] credits;
   logic credit_available;
 
@@ -69,7 +68,9 @@ module kse_lane
   // The active window is free once its unit has sent every k-mer, since the last one has then left the lane
   // register. A unit from the intake waits one cycle in the window, as the lane register still shows the last
   // k-mer sent.
-  assign credit_available = (credits != '0) | credit_return;
+  // The fabric's credit is used in the cycle it arrives, without a capture flop. A registered credit lengthens
+  // the loop to the fabric's buffer by a cycle and costs about half a k-mer a cycle of throughput.
+  assign credit_available = (credits != '0) | lane_credit;
   assign active_free = ~active_valid | active_done;
   assign take_pending = active_free & pending_valid;
   assign take_unit = active_free & ~pending_valid & unit_load;
@@ -89,14 +90,12 @@ module kse_lane
   // Control and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return <= 1'b0;
       credits <= CREDIT_WIDTH'(BUFFER_DEPTH);
       active_valid <= 1'b0;
       pending_valid <= 1'b0;
       lane_valid <= 1'b0;
     end else begin
-      credit_return <= lane_credit;
-      credits <= credits + CREDIT_WIDTH'(credit_return) - CREDIT_WIDTH'(send);
+      credits <= credits + CREDIT_WIDTH'(lane_credit) - CREDIT_WIDTH'(send);
       active_valid <= ~active_free | pending_valid | unit_load;
       pending_valid <= (pending_valid & ~take_pending) | park_unit;
       lane_valid <= send;

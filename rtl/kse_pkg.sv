@@ -2,7 +2,7 @@
 package kse_pkg;
 
   // Router input buffer entries (accepted range 3 to 6)
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 6;
 
   // Topology
   localparam int LANES = 16;
@@ -49,9 +49,9 @@ package kse_pkg;
   localparam logic [1:0] CFG_OP_CLEAR = 2'd3;
 
   // Scan chains per level
-  localparam int BANK_SCAN_CHAINS = 4;
-  localparam int FABRIC_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int BANK_SCAN_CHAINS = 5;
+  localparam int FABRIC_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + FABRIC_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

@@ -35,6 +35,11 @@ modes = ["func"]
 input_ns = [0.0, 0.40]
 
 [[timing.port]]
+name = "lane_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
