@@ -33,6 +33,7 @@ module kse_apb (
 
   logic acknowledge_seen;
   logic core_running;
+  logic ready;
   logic access;
   logic waiting;
 
@@ -54,20 +55,23 @@ module kse_apb (
   );
 
   // Access phases
-  assign access = apb_psel & ~apb_pready;
+  // The ready flop is qualified by the APB reset pin, so no access completes at the first edge of an APB reset,
+  // before the synchronized reset has cleared the flop.
+  assign access = apb_psel & ~ready;
+  assign apb_pready = ready & apb_pin_rst_n;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       waiting <= 1'b0;
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
       if (!waiting) begin
         if (access && !core_running) begin
-          apb_pready <= 1'b1;
+          ready <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (access && !acknowledge_seen) begin
           waiting <= 1'b1;
@@ -76,12 +80,12 @@ module kse_apb (
       end else if (!core_running) begin
         waiting <= 1'b0;
         request <= 1'b0;
-        apb_pready <= 1'b1;
+        ready <= 1'b1;
         apb_pslverr <= 1'b1;
       end else if (acknowledge_seen) begin
         waiting <= 1'b0;
         request <= 1'b0;
-        apb_pready <= 1'b1;
+        ready <= 1'b1;
         apb_pslverr <= response_error;
       end
     end
@@ -107,6 +111,6 @@ module kse_apb (
   end
 
   // Checks
-  assert property (@(posedge pclk) disable iff (!apb_rst_n) apb_pready |-> apb_psel && apb_penable);
+  assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1) apb_pready |-> apb_psel && apb_penable);
 
 endmodule

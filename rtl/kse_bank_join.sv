@@ -60,7 +60,7 @@ module kse_bank_join
     rev_data <= beat_sum;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_return |-> credits != CREDIT_WIDTH'(REVERSE_CREDITS));
 
 endmodule

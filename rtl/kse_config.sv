@@ -236,7 +236,7 @@ module kse_config
   assign cfg_wdata = {data_high, data_low};
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_valid != '0 |-> busy);
-  assert property (@(posedge clk) disable iff (!rst_n) done_seen != '0 |-> busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_valid != '0 |-> busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done_seen != '0 |-> busy);
 
 endmodule

@@ -170,8 +170,8 @@ module kse_intake
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) beat_accept |-> !unit_valid || unit_leaves);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_load) && (lane_load & ~lane_ready) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) unit_valid && unit_count == '0 |-> unit_final && unit_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_accept |-> !unit_valid || unit_leaves);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(lane_load) && (lane_load & ~lane_ready) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unit_valid && unit_count == '0 |-> unit_final && unit_first);
 
 endmodule

@@ -176,12 +176,12 @@ module kse_lane
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) unit_load |-> unit_ready && unit_count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_WIDTH'(BUFFER_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> credit_available);
-  assert property (@(posedge clk) disable iff (!rst_n) active_valid |-> active_done == (active_count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) unit_load |-> unit_waiting);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unit_load |-> unit_ready && unit_count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_WIDTH'(BUFFER_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> credit_available);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active_valid |-> active_done == (active_count == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unit_load |-> unit_waiting);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lane_valid && lane_flit.final_kmer |=> !lane_valid || lane_flit.tag != $past(lane_flit.tag));
 
 endmodule

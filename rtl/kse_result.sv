@@ -139,7 +139,7 @@ module kse_result
   assign result_done = result_accept & output_last;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> queued != (POINTER_WIDTH + 1)'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) result_accept |-> result_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> queued != (POINTER_WIDTH + 1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_accept |-> result_valid);
 
 endmodule

@@ -68,8 +68,8 @@ module kse_rev_buffer
   assign head_data = entries[read_pointer];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rev_valid |-> occupancy != (POINTER_WIDTH + 1)'(REV_BUFFER_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_take |-> head_valid);
 
 endmodule

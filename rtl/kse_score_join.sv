@@ -74,6 +74,6 @@ module kse_score_join
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_WIDTH'(SCORE_CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_WIDTH'(SCORE_CREDITS));
 
 endmodule

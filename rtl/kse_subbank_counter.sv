@@ -193,11 +193,11 @@ module kse_subbank_counter
   end
 
   // A drain never meets a write of its own tag
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_drain |-> !(data_hit &&
                      data_address[WORD_WIDTH +: TAG_WIDTH] == read_address[WORD_WIDTH +: TAG_WIDTH]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_drain |-> !(write_enable &&
                      write_address[WORD_WIDTH +: TAG_WIDTH] == read_address[WORD_WIDTH +: TAG_WIDTH]));
 

@@ -136,13 +136,13 @@ module kse_subbank_drain
   assign beat_data = queue_data[0];
 
   // Queue limits
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid |-> (command_write - command_read) != POINTER_WIDTH'(COMMANDS));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_take |-> beat_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(beat_push && zero_push));
 
 endmodule

@@ -183,10 +183,10 @@ module kse_subbank_lookup
   end
 
   // Table commands only while idle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_valid |-> !(in_valid || lookup_valid || match_valid || clearing || table_access));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     clearing |-> !in_valid);
 
 endmodule

@@ -190,10 +190,10 @@ module kse_tag_tracker
   assign result_kmers = total_overflow[load_tag] ? '1 : total_kmers[load_tag];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) tag_allocate |-> tag_available);
-  assert property (@(posedge clk) disable iff (!rst_n) result_done |-> drains_outstanding != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) result_loaded |-> load_tag != head_tag);
-  assert property (@(posedge clk) disable iff (!rst_n) reads_ended <= tags_in_use);
-  assert property (@(posedge clk) disable iff (!rst_n) tags_in_use <= USE_WIDTH'(TAGS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_allocate |-> tag_available);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_done |-> drains_outstanding != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_loaded |-> load_tag != head_tag);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reads_ended <= tags_in_use);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tags_in_use <= USE_WIDTH'(TAGS));
 
 endmodule
