@@ -3,7 +3,8 @@
 // counter read port, which takes one whenever it has no hit. A word that is not touched needs no read and goes
 // into the queue as a zero beat, once no read is in flight ahead of it. A drain read is only offered while the
 // beat queue has room for it, counting reads still in flight, so the queue never overflows.
-// After 16 cycles in which a read was offered and not taken, the input is blocked for one cycle to force a free slot.
+// After 4 cycles in which a read was offered and not taken, the input is blocked for one cycle to force a free slot.
+// A longer wait lets the slowest of the sixteen sub-banks hold up every drain when all reads hit.
 module kse_subbank_drain
   import kse_pkg::*;
 (
@@ -36,7 +37,7 @@ module kse_subbank_drain
   localparam int POINTER_WIDTH = $clog2(COMMANDS) + 1;
   localparam int BEAT_POINTER_WIDTH = $clog2(QUEUE_BEATS) + 1;
   localparam int BEAT_INDEX_WIDTH = $clog2(BEATS_PER_RESULT);
-  localparam int WAIT_CYCLES = 16;
+  localparam int WAIT_CYCLES = 4;
 
   logic [TAG_WIDTH-1:0]          command_tag [COMMANDS];
   logic [POINTER_WIDTH-1:0]      command_write;
