@@ -6,7 +6,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and recomputed its budgets, and
 each fault below comes with the case that shows it. Rows 1 to 10 and L1 to L5
 are from the first review, and rows A to E from a second review of the fixed
-plan. Bench runs are named by their ``+test`` argument.
+plan. Rows F to J cover changes to the architecture made after the first RTL,
+each with the case that called for it, and row J is still open. Bench runs are
+named by their ``+test`` argument. Workload figures are ``FIGURE
+kmers_per_cycle`` of ``+test=workload`` at the commit named, and the model's
+figures come from ``make throughput``.
 
 ===  ==================================  ========  ==============================  ============================
 Row  Failing case                        Severity  Fix                             Covered by
@@ -37,12 +41,12 @@ Row  Failing case                        Severity  Fix                          
      band faced each other across 46               and bank with the keep-out      script on every top
      um, against channels of at most 12            inside the fabric, and an east  placement
      um.                                           column of two banks.
-6    The 11 k-mers a cycle needed an     high      ``fwd_credit`` is the one       the model's throughput
-     unregistered credit, against the              unregistered partition input,   table, ``+test=workload``
-     plan's own flop-to-flop rule. A               with budgets at both ends. The
-     registered credit costs about 1               depth is chosen from the
-     k-mer a cycle, and depth 3 gives              model's figures.
-     about 10.
+6    The 11 k-mers a cycle needed an     high      ``fwd_credit`` is used          the model's throughput
+     unregistered credit, against the              unregistered, with budgets at   table, ``+test=workload``
+     plan's own flop-to-flop rule. A               both ends, and row G adds
+     registered credit costs about 1               ``lane_credit``. The depth is
+     k-mer a cycle, and depth 3 gives              chosen from the model's
+     about 10.                                     figures.
 7    With a toggle handshake, a core     high      A four-phase handshake that     ``+test=core_reset``,
      reset alone replayed the last APB             acts only on a request seen     ``+test=apb_reset``
      write, and an APB reset alone made            low since the core's reset,
@@ -73,9 +77,9 @@ L4   A table command or a start arrives  low       A clear counts as busy.      
 L5   A gated register misses a           low       A clock gate's enable includes  ``+test=core_reset``, the
      synchronous reset while its gate              the reset.                      four-state reset simulation
      is off.
-A    Revision 2 reaches only about 10.1  high      The depth is the smallest at    the model's throughput
-     k-mers a cycle at depth 4, and an             which the model gives 11 for    table, ``+test=workload``
-     ECO cannot add a buffer entry.                both revisions.
+A    Revision 2 reaches only about 10.1  high      The depth is chosen for both    the model's throughput
+     k-mers a cycle at depth 4, and an             revisions, as in row I.         table, ``+test=workload``
+     ECO cannot add a buffer entry.
 B    The top's IR-drop analysis had no   medium    The top loads each partition's  the top's IR run, not yet
      load for the partitions under its             supply pins with its power, 32  run
      grid.                                         mW of SRAM a bank plus cell
@@ -93,6 +97,50 @@ E    A diagonal that advances every      medium    The diagonal advances only   
      cycle can lock to a credit                    after every stored request on   ``+test=hotspot`` with
      returning every fourth cycle and              it was granted once.            low-complexity reads (not
      starve three lanes of each router.                                            yet in the testbench)
+F    A drain read all four counter       high      A drain skips the read of an    ``+test=workload``, the
+     words of its tag in every                     untouched word, which enters    counter-pipeline Murphi
+     sub-bank, four read cycles that no            the beat queue as a zero beat   model with its beat order
+     hit could use, and the slowest of             once no read is in flight       check
+     16 sub-banks set the drain rate.              ahead of it. The workload run
+     The workload run gave 9.36 k-mers             gave 10.72 at depth 4 (commit
+     a cycle at depth 4 (commit                    de1b77a).
+     d5d0545), with all 32 tags held
+     for about 440 cycles each and 54
+     cycles from drain to result.
+G    With ``lane_credit`` captured in a  high      Each lane uses ``lane_credit``  the model's throughput
+     flop in the top, a lane's credit              in the cycle it arrives, and    table, ``+test=workload``
+     was away for 4 cycles, so at depth            the fabric drives it within     (11.31 at commit 01a2301)
+     4 every cycle that a k-mer waited             130 ps of its clock (output
+     in stage one cost its lane a                  delay 754 ps).
+     cycle. The workload run gave 10.72            ``BUFFER_DEPTH`` is 6.
+     at depth 4 (commit de1b77a).
+H    The ``apb_pready`` flop was reset   medium    ``apb_pready`` is ANDed with    ``+test=apb_reset`` with
+     from the synchronized APB reset,              the ``presetn`` pin, as         ``presetn`` falling between
+     so an access due to end at the                ``s_axis_tready`` is with       edges during an access
+     first edge after ``presetn`` fell             ``rst_n``.
+     still completed at that edge,
+     inside the reset.
+I    Row A at the chosen depth. At       high      ``BUFFER_DEPTH`` is 6, where    the model's throughput
+     depth 5 the model gives revision 2            the model gives 11.45 and       table, ``+test=workload``,
+     11.28, but the workload run of                11.42 and the workload run      the revision-2 bench run
+     revision 1 is 0.29 below the model            11.31. The cell counts at       after the ECO
+     there (11.11 against 11.40), which            depth 6 are not yet measured.
+     leaves revision 2 at about 11.0
+     with no margin, and an ECO cannot
+     add an entry.
+J    With every read from a target, a    high      None yet. A shorter wait        the model's all-hits column,
+     drain needs a counter read in                 before the forced bubble is     no testbench run yet
+     nearly every sub-bank, a read                 the candidate.
+     waits up to 16 cycles for a cycle
+     that no hit holds before it forces
+     a bubble, and the joins wait for
+     the slowest sub-bank. The model
+     gives 10.38 k-mers a cycle at
+     depth 6 (10.34 in revision 2). The
+     workload run has one read in ten
+     from no target and does not show
+     it.
 ===  ==================================  ========  ==============================  ============================
 
-The top's IR run, the ECO runs and ``+test=hotspot`` do not exist yet.
+The top's IR run, the ECO runs, ``+test=hotspot`` and a testbench run with
+every read from a target do not exist yet.

@@ -6,7 +6,7 @@ The engine meets the chip through two AXI4-Stream ports and an APB3 port.
 Reads come in on ``s_axis_`` and results go out on ``m_axis_``, both on the
 core clock ``clk``, and software configures the engine over APB on ``pclk``.
 Inside, the top talks to one fabric partition and four bank partitions over
-ports that are driven from flops and captured into flops, with one exception.
+ports that are driven from flops and captured into flops, with two exceptions.
 The bit layout of reads, k-mers, flits, table words and results is given in
 the Specification of the k-mer search engine, sections Reads, Flits and
 routing, Sub-bank and Results.
@@ -27,9 +27,9 @@ Top level
    ``presetn``        in   1      async  APB reset, active low, like ``rst_n``
    ``scan_en``        in   1             1 shifts the scan chains
    ``test_mode``      in   1             1 bypasses the reset synchronizers
-   ``scan_in``        in   30            bank b at [4b+3:4b], fabric at [21:16],
-                                         top's own at [29:22]
-   ``scan_out``       out  30            same map, tied low in the RTL
+   ``scan_in``        in   38            bank b at [5b+4:5b], fabric at [27:20],
+                                         top's own at [37:28]
+   ``scan_out``       out  38            same map, tied low in the RTL
    ``s_axis_tvalid``  in   1      clk    read beat offered
    ``s_axis_tready``  out  1      clk    read beat taken
    ``s_axis_tdata``   in   64     clk    32 bases, base i at [2i+1:2i]
@@ -213,8 +213,10 @@ Partitions
 Partitions are instantiated without parameter overrides, so anything that
 differs between banks arrives on ports. Every partition port is driven from a
 flop and captured into a flop, except ``fwd_credit`` into the fabric's
-allocators. ``rst_n`` of a partition is synchronous, from one flop in the top
-that also resets the top's own core logic. ``scan_out`` is tied low in the RTL.
+allocators and ``lane_credit`` into the top's lanes, which are used in the
+cycle they arrive. ``rst_n`` of a partition is synchronous, from one flop in
+the top that also resets the top's own core logic. ``scan_out`` is tied low in
+the RTL.
 
 .. table:: Ports of ``kse_fabric``
 
@@ -224,13 +226,14 @@ that also resets the top's own core logic. ``scan_out`` is tied low in the RTL.
    ``clk``           in   1      core clock
    ``rst_n``         in   1      synchronous reset
    ``scan_en``       in   1      scan shift
-   ``scan_in``       in   6      ``FABRIC_SCAN_CHAINS``
-   ``scan_out``      out  6
+   ``scan_in``       in   8      ``FABRIC_SCAN_CHAINS``
+   ``scan_out``      out  8
    ``cfg_p1``        in   4      P1, static while running
    ``lane_valid``    in   16     lane i offers a flit
    ``lane_flit``     in   16x38  lane i at [38i+37:38i]
    ``lane_credit``   out  16     one pulse frees one entry of input buffer i, from
-                                 a flop, the cycle after the dequeue
+                                 a flop, the cycle after the dequeue, used by
+                                 lane i in the cycle it arrives
    ``fwd_valid``     out  16     index 4b+r, bank b from stage-one router r, from
                                  the output registers
    ``fwd_flit``      out  16x38  same index, 38 bits each
@@ -253,8 +256,8 @@ that also resets the top's own core logic. ``scan_out`` is tied low in the RTL.
    ``clk``          in   1      core clock
    ``rst_n``        in   1      synchronous reset
    ``scan_en``      in   1      scan shift
-   ``scan_in``      in   4      ``BANK_SCAN_CHAINS``
-   ``scan_out``     out  4
+   ``scan_in``      in   5      ``BANK_SCAN_CHAINS``
+   ``scan_out``     out  5
    ``cfg_p1``       in   4      P1, static while running
    ``cfg_p2``       in   4      this bank's P2, static while running
    ``cfg_valid``    in   1      one-cycle table request
@@ -285,13 +288,15 @@ A flit on ``lane_`` or ``fwd_`` is sent only against a credit and is always
 written into the receiving buffer. The lanes in the top and the stage-one
 routers in the fabric each start with ``BUFFER_DEPTH`` credits per buffer
 after reset, and each credit pulse returns one. A credit on ``fwd_credit`` may
-be spent by the fabric's allocator in the cycle it arrives. A lane's credit is
-first captured in a flop in the top.
+be spent by the fabric's allocator in the cycle it arrives, and a credit on
+``lane_credit`` by its lane in the same way.
 
-Result beats use credits the same way. A bank starts with as many credits as
-the fabric's reverse buffer for it has entries, and the fabric starts with as
-many as the top's score buffer has entries. A bank sends the four beats of
-each drain in order, beat 0 first, and drains in the order it received them.
+Result beats use credits the same way. A bank starts with four credits, one
+for each entry of the fabric's reverse buffer for it, and the fabric starts
+with four, one for each entry of the top's score buffer. A bank sends the four
+beats of each drain in order, beat 0 first, and drains in the order it
+received them. The bank and the fabric each send a beat only when every one of
+their four inputs has one.
 The top keeps four drain credits, so at most four drains are outstanding, and
 a drain credit returns when that read's fourth beat is taken on ``m_axis_``.
 
@@ -328,11 +333,18 @@ resource. Where the order is free, the table says so.
      - The hit takes the read port and the drain waits. After 16 cycles of
        waiting the sub-bank blocks its stage-two output for one cycle, and the
        drain reads four edges later.
+   * - The zero beat of an untouched word while a drain read of an earlier
+       word of the same sub-bank is in flight
+     - The zero beat waits until the read's beat is in the beat queue, so the
+       beats of a drain enter the queue in word order.
+   * - A drain read while the sub-bank's beat queue of four has no free entry,
+       counting reads in flight
+     - The read is not offered until the bank join takes a beat.
    * - A drain read and a counter write of another tag in one cycle
      - Both proceed on the macro's two ports.
    * - A drain read and the last counter write of the same tag
-     - They cannot meet. The drain read comes at least two edges after the
-       write.
+     - They cannot meet. The drain read reaches the macro eight edges after the
+       write at the earliest.
    * - Completions of one tag from several sub-banks in one cycle
      - All are counted in that cycle, up to 16.
    * - Several inputs of a router with flits for one output in one cycle
@@ -391,8 +403,9 @@ No port takes a transfer while the logic behind it is in reset.
                     A result being offered is lost, and no result of a read
                     taken before the reset ever leaves.
    APB, core reset  Accesses end with ``apb_pslverr`` as in the table above.
-   APB, APB reset   ``apb_pready`` is 0 from the moment ``presetn`` falls
-                    until the APB side has left reset.
+   APB, APB reset   ``apb_pready`` is ANDed with the ``presetn`` pin, so it
+                    is 0 from the moment ``presetn`` falls, first edge
+                    included, until the APB side has left reset.
    partition ports  All partitions and the top's core logic leave reset on
                     one edge, so no partition port needs a gate.
    ===============  ========================================================

@@ -184,12 +184,14 @@ at ``BUFFER_DEPTH``, the depth of the bank input buffer behind it. A grant
 takes a credit, and a pulse on ``fwd_credit`` gives one back. The bank drives
 the pulse from a flop in the cycle after the entry was dequeued, and the
 fabric's allocator uses it in the cycle it arrives, so a credit arriving in a
-cycle can be granted in that same cycle. ``fwd_credit`` is the one partition
-input that enters logic without a flop. It has a budget at both ends and short
-wires by floorplan, both derived below. Stage two has no credit counters,
-because the sub-bank input register takes a k-mer in every cycle except those
-it blocks. Lanes keep a credit counter each in the top, starting at
-``BUFFER_DEPTH``, fed by ``lane_credit`` through a capture flop.
+cycle can be granted in that same cycle. Each lane in the top keeps a counter
+of its fabric input buffer in the same way. It starts at ``BUFFER_DEPTH``, and
+a pulse on ``lane_credit``, driven from a flop in the fabric, can be spent by
+the lane in the cycle it arrives. ``fwd_credit`` and ``lane_credit`` are the
+two partition inputs that enter logic without a flop. Each has a budget at
+both ends and short wires by floorplan, derived below. Stage two has no credit
+counters, because the sub-bank input register takes a k-mer in every cycle
+except those it blocks.
 
 The router also gives out ``final_pending[4i+o]``, a registered bit that is 1
 when the oldest flit of input i for output o is final. Revision 1 computes it
@@ -346,28 +348,64 @@ accepted and both counts are equal. Drains are issued strictly in intake order,
 so results leave in the order reads arrived, and a short read waits behind a
 long one that came first.
 
-A drain needs one of the top's four drain credits. The top sends ``drain_tag``
-to all four banks in one cycle, each bank passes it to its four sub-banks, and
-each sub-bank queues up to four drain commands. The sub-bank then produces
-exactly four 64-bit beats. Beat k is word {tag, k}, read from the macro if the
-word is touched and zero otherwise. Drain reads use counter read cycles that no
-hit needs. A drain that has waited 16 cycles for such a cycle blocks the
-sub-bank's stage-two output for one cycle, which frees a read cycle four edges
-later. After its fourth beat the sub-bank clears the tag's touched bits.
+A drain needs one of the top's four drain credits, and the tracker issues at
+most one drain every other cycle. The top sends ``drain_tag`` to all four
+banks in one cycle, each bank passes it to its four sub-banks, and each
+sub-bank queues up to four drain commands. For every drain the sub-bank puts
+exactly four 64-bit beats into its beat queue of four entries, beat k for
+word {tag, k}, in that order.
 
-The bank join adds the four sub-bank beats lane by lane with 16-bit
-saturation, and the fabric's score join adds the four banks' beats the same
-way. Every reverse hop uses credits, bank to fabric (the fabric holds a buffer
-per bank) and fabric to top (the top holds a score buffer). The top frees the
-tag and returns the drain credit when the read's fourth beat is accepted on
-``m_axis_``. With four drain credits, no reverse buffer can overflow, and
-``m_axis_tready`` held low stops drains without stopping the counting of other
-reads.
+A touched word is read from the counter macro in a read cycle that no hit
+needs, and the read clears the word's touched bit. A word counts as touched
+while its touched bit is set or a write to it is still in the counter
+pipeline. An untouched word is not read. It goes into the beat queue as a zero
+beat once no read of the sub-bank is in flight, so that it never overtakes the
+beat of an earlier word. A read is offered only while the queue has room for
+it, counting reads in flight, so the queue never overflows. A read that has
+waited 16 cycles blocks the sub-bank's stage-two output for one cycle, which
+frees a read cycle four edges later.
+
+The bank join waits until every one of its four sub-banks has a beat and it
+holds a credit for the fabric's reverse buffer of that bank, which has four
+entries. It then takes one beat from each, adds them lane by lane with 16-bit
+saturation and sends the sum on ``rev_``. The fabric's score join waits in the
+same way for a beat from each of the four banks' buffers and a credit for the
+top's score buffer (the output register and three entries behind it). The top
+frees the tag and returns the drain credit when the read's fourth beat is
+accepted on ``m_axis_``. ``m_axis_tready`` held low therefore stops drains
+after four, without stopping the counting of other reads.
+
+The table follows a read of one k-mer through an idle engine, in edges from
+its intake as in the pipeline table under Pipeline and latency, with
+``m_axis_tready`` high. The first result beat is accepted 24 cycles after
+intake, or 26 when the k-mer hits in word 0 and its zero beats wait for the
+read. A hit in another word does not delay beat 0.
+
+.. table:: Drain of a one-k-mer read on an idle engine
+
+   =====  ===========================================================
+   Edge   Step
+   =====  ===========================================================
+   6      k-mer in the sub-bank input register
+   11     write register loaded, ``cmp_valid`` asserted
+   12     completion captured in the top
+   14     completed count equals the read's total
+   15     match registered, drain issued in the following cycle
+   16     ``drain_valid`` asserted
+   17     drain command in the bank register
+   18     command in every sub-bank queue, zero beats and reads start
+   19     zero beats of word 0 in the beat queues, a word-0 read in the
+          counter address register
+   21     word-0 read beat in its beat queue
+   22     ``rev_valid`` of beat 0 (20 when word 0 is untouched everywhere)
+   24     ``score_valid`` of beat 0 (22)
+   26     beat 0 accepted on ``m_axis_`` (24)
+   =====  ===========================================================
 
 A drain never races a counter write of its own tag. Its last completion comes
-no earlier than that write is issued, and the completion, the drain decision
-and the drain command each pass a flop on the way back, so the drain's first
-read is captured at least two edges after the tag's last write.
+with the write register of its last k-mer, and the path back through the
+tracker and the drain command is seven edges long, so the drain's first read
+reaches the counter macro eight edges after the tag's last write.
 
 Results
 =======
@@ -442,11 +480,22 @@ about 11 cycles in 16.
 The credit loops set the least useful buffer depth. From the pipeline table, a
 stage-one grant at edge 4 writes the bank buffer at 5, the stage-two grant
 frees the entry at 6, and the credit can be granted again at 7, so a credit
-is away for 3 cycles. A lane's credit is away for 4 cycles, since the top
-captures ``lane_credit`` in a flop before the lane can use it. At depth 3 a
-lane can send only 3 k-mers in 4 cycles, which caps the engine at 12 before any
-contention. Registering ``fwd_credit`` as well would add a cycle to the
-stage-one loop, and that is why it is used unregistered.
+is away for 3 cycles. A lane's credit is away for 3 cycles as well. A k-mer
+sent into the lane register at edge 2 is granted at 4, ``lane_credit`` is high
+in the following cycle, and the lane sends again into its register at 5. At
+depth 3 a lane can therefore send in every cycle only while none of its
+k-mers waits, and every entry above 3 covers one cycle of waiting in stage one
+or two. A capture flop on either credit would add a cycle to its loop and cost
+a whole entry at every depth, so both are used in the cycle they arrive.
+
+The drain path sets a second limit. Every drain takes four beats from each of
+the 16 sub-banks, and the joins pair the beats, so the slowest sub-bank sets
+the pace. A 150-base read from a target sends about 8 k-mers to each sub-bank
+and so touches one word in nearly all of them. That word's read must find a
+cycle in which no hit holds the counter read port. At 11 k-mers a cycle such
+cycles are about 5 in 16, but they come as short gaps between runs of hits,
+and the read forces a bubble only after 16 cycles. A read from no target
+touches no word and drains without a counter read.
 
 The other interfaces have room. At 11 k-mers a cycle a 150-base read finishes
 every 135/11 = 12.3 cycles. It needs 5 intake beats and 4 result beats in that
@@ -455,12 +504,47 @@ stall the intake only if a read stays in flight longer than 32 x 12.3 = 394
 cycles. Reads of 16 bases are limited by their four result beats, to one read
 every 4 cycles.
 
-The depth is chosen from the model's throughput table, which gives k-mers a
-cycle against ``BUFFER_DEPTH`` (3 to 6), credit timing and revision. We take
-the smallest accepted depth at which the model gives 11 for both revisions,
-and the workload run (``+test=workload``) then measures it on the RTL.
-**[To be filled from the model's throughput table: the chosen depth and the
-k-mers a cycle of revisions 1 and 2 at that depth.]**
+Buffer depth
+------------
+
+We take the depth from the model's throughput table and from the workload run
+on the RTL. The table (``make throughput``) gives k-mers a cycle against
+``BUFFER_DEPTH`` (3 to 6), the timing of ``fwd_credit`` and the revision, on the
+traffic of the testbench's workload run, with the lane credit used in the
+cycle it arrives and, for comparison, captured in a flop. The workload run
+(``+test=workload``) measures revision 1 over the middle 216 of its 360 reads,
+about 2,600 cycles, so it is noisier than the model's 80,000 cycles.
+
+.. table:: K-mers a cycle with both credits used on arrival
+
+   ============  ===========  ===========  ===================
+   BUFFER_DEPTH  Model rev 1  Model rev 2  Workload run, rev 1
+   ============  ===========  ===========  ===================
+   4             11.06        10.15        11.01
+   5             11.40        11.28        11.11
+   6             11.45        11.42        11.31
+   ============  ===========  ===========  ===================
+
+The model figures are from ``make throughput`` on the model as committed with
+this document. The workload run at depth 6 is the sign-off figure
+``bench_kmers_per_cycle`` of commit 01a2301, and the runs at depths 4 and 5
+are the same test on that commit with ``BUFFER_DEPTH`` changed in
+``rtl/kse_pkg.sv``. Revision 2 has not run on the RTL, because its allocator
+change is the ECO.
+
+The RTL runs 0.05 to 0.3 k-mers a cycle below the model. At depth 5 revision 1
+reaches only 11.11, and the same gap would leave revision 2 at about 11.0 with
+no margin, while an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is
+therefore 6, where the model gives 11.45 for revision 1 and 11.42 for revision
+2, and the workload run gives 11.31. Depth 6 is also expected to come nearest
+the planned 116,000 cells, but the cell counts at depth 6 have not been
+measured yet.
+
+One read in ten of the workload comes from no target. With every read from a
+target, which is the traffic that the specification's 11 k-mers a cycle refers
+to, the model gives only 10.38 for revision 1 and 10.34 for revision 2 at depth
+6, because drain reads wait for free counter cycles in all 16 sub-banks. This
+shortfall is open, and the design review document lists it as row J.
 
 Configuration
 =============
@@ -551,8 +635,9 @@ next access before the APB side can start one.
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed at the port with the
 asynchronously asserted core reset, so neither stream moves in any cycle of a
-core reset, its first edge included. ``apb_pready`` is held low the same way
-while the APB side is in reset. Partition ports need no such gate, because
+core reset, its first edge included. ``apb_pready`` is ANDed in the same way
+with the ``presetn`` pin, so no APB access completes in any cycle of an APB
+reset, its first edge included. Partition ports need no such gate, because
 both sides of every partition port leave reset on the same edge. The outcome
 at each port is listed in the port and register interface document, section
 Resets.
@@ -579,15 +664,17 @@ flops, and no chain ends on a synchronizer's first stage. Clock gates take
    ===============  ==========================  =================================  ===========================
    Level            Chains                      ``scan_in`` and ``scan_out`` bits  Room at 1,000 flops a chain
    ===============  ==========================  =================================  ===========================
-   each bank        4 (``BANK_SCAN_CHAINS``)    bank b at [4b+3:4b]                4,000
-   fabric           6 (``FABRIC_SCAN_CHAINS``)  [21:16]                            6,000
-   top's own logic  8 (``TOP_SCAN_CHAINS``)     [29:22]                            8,000
-   all              30 (``SCAN_CHAINS``)
+   each bank        5 (``BANK_SCAN_CHAINS``)    bank b at [5b+4:5b]                5,000
+   fabric           8 (``FABRIC_SCAN_CHAINS``)  [27:20]                            8,000
+   top's own logic  10 (``TOP_SCAN_CHAINS``)    [37:28]                            10,000
+   all              38 (``SCAN_CHAINS``)
    ===============  ==========================  =================================  ===========================
 
-One of the top's eight chains holds the ``pclk`` flops of the APB side, and
-the other seven hold its ``clk`` flops. The RTL ties every ``scan_out`` low,
-since the chains exist only after placement.
+One of the top's ten chains holds the ``pclk`` flops of the APB side, and
+the other nine hold its ``clk`` flops. The counts follow the buffer depth,
+since every router entry is 38 flops. At depth 6 the fabric's stage-one input
+buffers alone hold 16 x 6 x 38 = 3,648 flops. The RTL ties every ``scan_out``
+low, since the chains exist only after placement.
 
 Memories
 ========
@@ -619,7 +706,9 @@ area.
 Floorplan
 =========
 
-The die is about 369 x 295 um. We derive it from the partitions' areas.
+The die is about 369 x 295 um. We derive it from the partitions' areas as
+first estimated for a buffer depth of 4. At depth 6 the routers grow, and the
+outlines are set from the placed areas at that depth.
 
 A bank holds 8 x 702.2 + 4 x 280.9 = 6,740 um2 of macros and about 4,400 um2 of
 placed cells, counted after taps, hold buffers, the clock tree and repair. At
@@ -665,11 +754,11 @@ above. Its centre is snapped to the placement site grid, and its fit to the
 chip's monitor grid is settled at integration.
 
 The stage-one routers sit east of the keep-out, near all four banks' pins. At
-depth 4 they hold about 3,000 flops, some 1,100 um2 as scan flops, which is
-more than the 52 x 38 um east of the keep-out holds at 50% (990 um2). Their input
-buffers therefore extend west through the rows above and below the keep-out,
-where the lane inputs arrive, and the allocators and output registers stay
-east.
+depth 6 their input buffers and output registers hold 3,648 + 16 x 38 = 4,256
+flops, some 1,560 um2 as scan flops, which is more than the 52 x 38 um east of
+the keep-out holds at 50% (990 um2). Their input buffers therefore extend west
+through the rows above and below the keep-out, where the lane inputs arrive,
+and the allocators and output registers stay east.
 
 All banks use one abstract with their pins on one long edge near one end. The
 orientations (N0 N, S0 FS, N1 FN, S1 S) turn every bank's pins toward the
@@ -684,9 +773,9 @@ stage-two router sits at the pin edge.
    ==============  =====  =====================================================
    Partition       Pins   Placement
    ==============  =====  =====================================================
-   ``kse_bank``    418    one long edge near one end, about 80 um at four M5
+   ``kse_bank``    420    one long edge near one end, about 80 um at four M5
                           tracks (0.192 um)
-   ``kse_fabric``  1,629  the 640 ``lane_`` pins at the west end, the ``fwd_``,
+   ``kse_fabric``  1,633  the 640 ``lane_`` pins at the west end, the ``fwd_``,
                           ``rev_`` and ``score_`` pins at the east end
    ==============  =====  =====================================================
 
@@ -746,38 +835,46 @@ The two one-cycle loops bind setup. The stage-one allocator loop runs from
 ``fwd_credit`` and the stored requests through qualification, the wavefront,
 the credit count and the diagonal update, and the counter loop runs from the
 counter macro's read data through the bypass select and the incrementer into
-the write register.
+the write register. A lane's send decision starts as late, from
+``lane_credit`` through the credit count into the lane register and
+``lane_valid``.
 
 Partition port budgets
 ----------------------
 
 Every partition port is driven from a flop and captured into a flop, except
-``fwd_credit`` into the fabric's allocators. A flop-to-flop crossing gives
-each side about half of the period less clock-to-output and setup. With an
-ASAP7 scan flop at SS, clock-to-output is about 100 ps, 105 ps with the 5%
-derate, and setup about 40 ps, so 909 - 25 - 105 - 40 = 739 ps remain, or
-about 370 ps a side for wire and buffers. The driving side must reach its
-pin by 105 + 370 = 475 ps after the edge, which is an output delay of
-884 - 475 = 409 ps, and the receiving side gets an input delay of 475 ps.
+``fwd_credit`` into the fabric's allocators and ``lane_credit`` into the top's
+lanes. On an ordinary port the sender needs its flop, a port buffer and up to
+the length of its partition in wire, and a receiving router decodes the route
+before its buffer flop. An output delay of 500 ps leaves the sender
+909 - 500 - 25 = 384 ps, an input delay of 450 ps leaves the receiver 434 ps,
+and 909 - 25 - 384 - 434 = 66 ps remain for the wire across the channel. The
+fabric's lane inputs come from the top's lane registers beside its west edge,
+with no channel to cross, so they arrive at 400 ps and the routers keep 484
+ps for the route decode.
 
-``fwd_credit`` leaves the bank from a flop but feeds the fabric's allocator
-directly, so the bank gets almost nothing. Its credit flop sits at the pin
-edge, with 105 ps of clock-to-output and at most 45 ps of buffer and wire, and
-the top's wire across the channel gets 25 ps. The bank's output delay is
-then 884 - 150 = 734 ps and the fabric's input delay 150 + 25 = 175 ps, which
-leaves the allocator 884 - 175 - 40 = 669 ps from the pin to its flops.
+The two credits feed logic directly, so their senders get almost nothing. The
+bank drives ``fwd_credit`` from a flop at its pin edge and must reach the pin
+within 909 - 754 - 25 = 130 ps of its clock, an output delay of 754 ps. With 40
+ps of wire the fabric sees it at an input delay of 170 ps, which leaves the
+allocator 909 - 170 - 25 = 714 ps from its pin to its flops. The fabric drives
+``lane_credit`` under the same 130 ps (output delay 754 ps), from credit flops
+at its west pins. The top's lanes sit across from those pins and take the rest
+of the cycle, which is timed at the top level.
 
 .. table:: Partition port budgets (SDC values, ps)
 
-   ==========================================  ==========================  ===========================
-   Ports                                       Driving side, output delay  Receiving side, input delay
-   ==========================================  ==========================  ===========================
-   ``fwd_credit``                              bank, 734 (pin by 150)      fabric, 175
-   all others in ``func``, ``rst_n`` included  409 (pin by 475)            475
-   ==========================================  ==========================  ===========================
+   =============================  ===========================  ===========================
+   Ports                          Driving side, output delay   Receiving side, input delay
+   =============================  ===========================  ===========================
+   ``fwd_credit``                 bank, 754 (pin by 130)       fabric, 170
+   ``lane_credit``                fabric, 754 (pin by 130)     top, timed at the top level
+   ``lane_valid``, ``lane_flit``  top, timed at the top level  fabric, 400
+   all others in ``func``         500                          450
+   =============================  ===========================  ===========================
 
-The partitions' ``rst_n`` has the ordinary budget, so its tree inside a
-partition must fit in the receiving side's 370 ps.
+The partitions' ``rst_n`` is one of the others, so its tree inside a partition
+must fit in the receiving side's 434 ps.
 
 Revision 2
 ==========
@@ -798,17 +895,134 @@ revision 2 changes the bank at all is still open.
 Ordinary k-mers see one credit fewer in revision 2, so it needs a deeper
 buffer than revision 1 for the same rate, and an ECO cannot add a buffer entry.
 Both revisions must reach 11 k-mers a cycle, so the depth in ``kse_pkg`` is
-the smallest accepted depth (3 to 6) at which the model gives 11 for both, as
-stated under Throughput.
+chosen for revision 2 as much as for revision 1, as described under
+Throughput, section Buffer depth.
 
 Verification
 ============
 
-The cycle model gives throughput against depth, credit timing and revision,
-and the expected scores. Two small Murphi models check the read, completion,
-drain and tag-reuse protocol with credits, and the counter pipeline with its
-bypass entries and touched bits. **[To be filled from the Murphi models: what
-they found, what their writer had to decide, and what each leaves out.]** The
-self-checking testbench runs are listed in the design review document with the
-findings they cover. No placed or routed figure exists yet, and every area
-above is a first estimate.
+The reference model has a functional part, which gives the four result beats
+of every read from the tables, P1, P2 and the bases, and a cycle part, which
+gives the throughput table under Throughput. Two small Murphi models check the
+protocol and the counter pipeline, and ``make model`` runs them outside CI.
+
+The read-protocol model follows reads from the stream through the lanes, the
+fabric input buffers with their credits, the sub-bank counters, completions,
+in-order drains, the joins and the result port, with one rule per message
+step and tags, lanes and sub-banks as scalarsets. A message that its
+receiver's state does not expect stops the check. It checks that a free tag
+owns nothing in the engine, that a drain reads every k-mer of its read, that
+results leave in intake order with the right count, that the drain credits
+match the drains in flight, and that every read can still leave from every
+state.
+
+The counter-pipeline model is one sub-bank's counter port, one rule per clock
+cycle, from the counter address register to the write edge. It holds the two
+bypass entries, the touched bits, drain reads and zero beats, the clearing of
+touched bits and the reuse of a tag. Every read, for an update or a drain,
+must see the latest value of its word, a reused tag must start at zero, and a
+drain's beats must enter the beat queue in word order.
+
+Each variant in the lower part of the table removes one rule of the design and
+must fail. The figures are from ``make model`` and ``make model-mutants`` on
+the models as committed with this document, with 4 threads for the models and
+one for the variants.
+
+.. table:: Murphi runs
+
+   ===============================  ==========================================  =========  ======  ======
+   Run                              Size or change                              States     Time    Result
+   ===============================  ==========================================  =========  ======  ======
+   read_protocol                    2 tags, 2 lanes, 2 sub-banks, 2 drain         141,292  3.8 s   pass
+                                    credits
+   read_protocol_credit1            as above with 1 drain credit                  135,244  3.5 s   pass
+   counter_pipeline                 2 tags, 1 word, 2 lanes, counters to 3        681,440  6.9 s   pass
+   counter_pipeline_words2          2 tags, 2 words, 1 lane, counters to 3      1,222,128  15.1 s  pass
+   counter_pipeline_one_bypass      no entry for the last written word              1,341  0.0 s   fails
+   counter_pipeline_stale_bypass    last written word held until replaced         198,814  2.7 s   fails
+   counter_pipeline_zero_overtakes  zero beat not held behind a read, 2 words       6,673  0.0 s   fails
+   read_protocol_open_drain         drain allowed before the last beat                372  0.0 s   fails
+   read_protocol_unordered_drain    drain not held to intake order                    497  0.0 s   fails
+   ===============================  ==========================================  =========  ======  ======
+
+Every counterexample is a testbench case.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Variant
+     - Counterexample
+     - Test
+   * - counter_pipeline_one_bypass
+     - Two hits on one word with one idle cycle between. The second read meets
+       the first write at one edge and counts from the old word.
+     - ``+test=hazards``, same-word hits at spacings of 1 to 4 cycles
+   * - counter_pipeline_stale_bypass
+     - A hit, the drain of its tag and reuse of the tag with its first hit in
+       the same word. The held entry outranks the cleared touched bit.
+     - ``+test=reuse``
+   * - counter_pipeline_zero_overtakes
+     - A tag touched in word 0 only. Its zero beat of word 1 enters the queue
+       while the read of word 0 is in flight.
+     - ``+test=workload``, where classes 1 to 3 hit word 0 and leave words 1
+       to 3 untouched
+   * - read_protocol_open_drain
+     - The k-mers of a first beat complete before the last beat is accepted,
+       so the counts are equal on an open read.
+     - A 33-base read with ``s_axis_tvalid`` low for 50 cycles before its last
+       beat, not in the testbench at commit 01a2301
+   * - read_protocol_unordered_drain
+     - A short read completes before an older long one.
+     - ``+test=hazards``, long reads into one sub-bank followed by short reads
+
+The models are smaller than the engine, and each leaves out the following.
+
+* The read-protocol model has one router hop instead of two, one entry per
+  fabric input, lanes without their pending unit and at most two beats and two
+  k-mers a read. A result is one message per sub-bank and one join, not four
+  beats through two joins. A sub-bank counts a k-mer and reports it in one
+  step, and reads and clears a tag's counter in one step. Larger sizes pass
+  but are not part of ``make model``. With ``TAGS`` set to 3 in
+  ``read_protocol.m`` the verifier, on 2 threads, explores 5,012,052 states in
+  260 s, and with ``SUBBANKS`` set to 3 it explores 438,712 states in 22 s.
+* The counter-pipeline model starts at the counter address register, every
+  update is a hit, and the beat queue has no limit and no join behind it. The
+  size of 2 tags, 2 words and 2 lanes runs out of memory, so it runs as the two
+  smaller sizes above. A waiting drain read forces a free counter address
+  register after 2 cycles instead of a bubble at the sub-bank input after 16.
+  A drain command may arrive in any cycle after the tag's last update has
+  reached the write register, and a tag may be reused in the cycle after its
+  clear, both earlier than the engine allows. The macro powers up with every
+  lane at 3.
+* Neither model has resets, configuration or the revision-2 reservation. The
+  cycle model and the testbench cover the drain and reverse path at full size.
+
+Writing the models forced the following decisions, which the sections above
+state as rules of the design.
+
+#. Every beat of a read but the last carries 32 bases (Reads).
+#. A beat's k-mers count as issued when the beat is accepted, before any of
+   them can complete, and a read is complete only when its last beat has been
+   accepted and the counts are equal (Completion and drain).
+#. Drains leave in intake order and reach every sub-bank in that order, and
+   every sub-bank answers every drain with exactly four beats in word order,
+   so the joins pair beats without a tag.
+#. A completion is reported no earlier than the edge that loads the write
+   register, and a drain command reaches a sub-bank's queue after its read's
+   last completion.
+#. The bypass order is the write register, then the word written at the last
+   edge, then the touched bit, then the macro, and each bypass entry is valid
+   for one cycle only. The touched bit is set with the write register, and the
+   model passes also when it is set at the write edge, which is what the RTL
+   does while it counts a write still in the pipeline as touching its word.
+#. A drain reads a touched word through the same bypass and clears its touched
+   bit. An untouched word gives a zero beat without a read, and only once no
+   drain read is in flight. The tag is freed only when the read's fourth
+   result beat is accepted on ``m_axis_``.
+#. A sub-bank's drain queue holds as many commands as the top has drain
+   credits, so it never overflows.
+
+The self-checking testbench runs are listed in the design review document
+with the findings they cover. No placed or routed figure exists yet, and
+every area above is a first estimate.

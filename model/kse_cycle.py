@@ -1,4 +1,4 @@
-"""Cycle model of the forward path: intake, lanes, both router stages, sub-banks, drains and tags."""
+"""Cycle model of the engine: intake, lanes, both router stages, sub-banks, drains, reverse path and tags."""
 
 import random
 from collections import deque
@@ -9,18 +9,28 @@ LANES = 16
 PORTS = 4
 TAGS = 32
 DRAIN_CREDITS = 4
+BEATS = 4
 
-# Edges from the sub-bank input register to the completion count in the tag tracker
-COMPLETION_LATENCY = 7
+# Cycles from a stage-two grant to the first cycle in which the tag tracker can drain on that k-mer
+# (sub-bank register, five stages to cmp_, the top's capture flop, increment, count and match registers)
+DRAIN_DECISION_LATENCY = 10
 
-# Edges from the last sub-bank beat to the score buffer in the top
-REVERSE_LATENCY = 6
+# Cycles from the drain decision to the command in the sub-bank queue (top, bank and queue flops)
+DRAIN_COMMAND_LATENCY = 3
 
-# Cycles a drain read waits for a free counter port before it forces a bubble
+# A hit granted at stage two in cycle g holds the counter read port in cycle g + 3
+COUNTER_SLOT_OFFSET = 3
+
+# A drain read issued in cycle n puts its beat in the sub-bank beat queue in cycle n + 3
+DRAIN_READ_LATENCY = 3
+
+# A drain read that waits this many cycles blocks the sub-bank's stage-two output for one cycle
 DRAIN_PATIENCE = 16
 
-# A hit entering the sub-bank register at edge e loads the counter address register at e + 3
-COUNTER_SLOT_OFFSET = 3
+# Sub-bank beat queue, fabric reverse buffer per bank and the top's score buffer
+BEAT_QUEUE = 4
+REVERSE_BUFFER = 4
+SCORE_BUFFER = 4
 
 _grant_cache = {}
 
@@ -113,7 +123,8 @@ class Lane:
 
 
 class Read:
-    __slots__ = ("tag", "word", "issued", "completed", "last_beat", "touched", "finished")
+    __slots__ = ("tag", "word", "issued", "completed", "last_beat", "start_cycle", "end_cycle", "touched",
+                 "result_cycle")
 
     def __init__(self, tag, word):
         self.tag = tag
@@ -121,18 +132,38 @@ class Read:
         self.issued = 0
         self.completed = 0
         self.last_beat = False
+        self.start_cycle = 0
+        self.end_cycle = 0
         self.touched = set()
-        self.finished = 0
+        self.result_cycle = None
 
 
 class SubbankDrain:
+    """Drain command queue, counter reads and beat queue of one sub-bank."""
+
     def __init__(self):
-        self.queue = deque()
-        self.read = None
-        self.words = 0
+        self.commands = deque()
+        self.beat_index = 0
+        self.reserved = 0
+        self.count = 0
+        self.in_flight = deque()
         self.wait = 0
-        self.beats = 0
         self.block = False
+
+
+# Read sources yield (bases, class), where class 0 marks a read whose k-mers all miss, or None for a cycle
+# in which no read is offered
+
+def workload_reads(seed, length=150, missing_percent=10, classes=8):
+    """Reads of uniform random bases as in the testbench's workload run, missing_percent of them from no
+    target and the rest from one of the targets, whose k-mers all hit in its class."""
+    generator = random.Random(seed)
+    while True:
+        codes = [generator.randrange(4) for _ in range(length)]
+        if generator.randrange(100) < missing_percent:
+            yield codes, 0
+        else:
+            yield codes, generator.randrange(1, classes + 1)
 
 
 def balanced_reads(seed, length=150):
@@ -148,16 +179,31 @@ def hotspot_reads(length=150):
         yield [0] * length, 1
 
 
+def stream_ready(seed, percent=92, stretch=3):
+    """m_axis_tready as the testbench drives it, a level held for 1 to stretch cycles."""
+    generator = random.Random(seed)
+    while True:
+        level = generator.randrange(100) < percent
+        for _ in range(generator.randint(1, stretch)):
+            yield level
+
+
+def always_ready():
+    while True:
+        yield True
+
+
 class Engine:
-    """Forward path of one engine, stepped one clock cycle at a time."""
+    """One engine, stepped one clock cycle at a time."""
 
     def __init__(self, depth=4, registered_credit=False, revision=1, hold_diagonal=True,
-                 p1=0, p2=(1, 1, 1, 1), reads=None):
+                 registered_lane_credit=False, p1=0, p2=(1, 1, 1, 1), reads=None, ready=None):
         self.depth = depth
         self.revision = revision
         self.p1 = p1
         self.p2 = list(p2)
-        self.reads = reads if reads is not None else balanced_reads(1)
+        self.reads = reads if reads is not None else workload_reads(1)
+        self.ready = ready if ready is not None else always_ready()
         self.fabric = [Router(depth, 2, hold_diagonal) for _ in range(PORTS)]
         self.banks = [Router(depth, 0, hold_diagonal) for _ in range(PORTS)]
         self.lanes = [Lane() for _ in range(LANES)]
@@ -167,9 +213,7 @@ class Engine:
         # credit loops: fabric counters per (router, bank), returns scheduled by cycle
         self.fabric_credits = [[depth] * PORTS for _ in range(PORTS)]
         self.forward_delay = 2 if registered_credit else 1
-
-        # The top captures lane_credit into a flop before a lane can use it, so this loop is one cycle longer.
-        self.lane_delay = 2
+        self.lane_delay = 2 if registered_lane_credit else 1
         self.fabric_returns = deque([[0] * 16 for _ in range(4)])
         self.lane_returns = deque([[0] * LANES for _ in range(4)])
 
@@ -183,16 +227,32 @@ class Engine:
         self.next_lane = 0
         self.free_tags = list(range(TAGS))
         self.read_log = []
+        self.completions = deque()
+
+        # tag tracker drains
         self.drain_head = 0
         self.drain_credits = DRAIN_CREDITS
-        self.completions = deque()
-        self.results = deque()
-        self.output_free = 0
-        self.result_order = []
+        self.drain_settled = 0
 
         # sub-banks
-        self.entry_history = [0] * 16
+        self.hit_history = [0] * 16
         self.drains = [SubbankDrain() for _ in range(16)]
+
+        # bank joins, fabric reverse buffers and score join
+        self.join_credits = [REVERSE_BUFFER] * PORTS
+        self.join_returns = [deque() for _ in range(PORTS)]
+        self.reverse_count = [0] * PORTS
+        self.reverse_arrivals = [deque() for _ in range(PORTS)]
+        self.score_credits = SCORE_BUFFER
+        self.score_returns = deque()
+        self.score_valid = False
+
+        # result output register and queue
+        self.output_valid = False
+        self.output_index = 0
+        self.load_index = 0
+        self.queued = 0
+        self.result_order = []
 
         self.cycle = 0
         self.measuring = False
@@ -200,19 +260,20 @@ class Engine:
 
     # intake
 
-    def next_read(self):
-        codes, target = next(self.reads)
+    def next_read(self, codes, target):
         sizes = beat_sizes(len(codes))
         counts = beat_kmers(sizes)
         p1 = self.p1
         p2 = self.p2
         read_id = len(self.read_log)
-        # flit: sub-bank [1:0], bank [3:2], final [4], read number above
+
+        # flit: sub-bank [1:0], bank [3:2], final [4], hit [5], read number above
+        hit = 32 if target else 0
         kmers = []
         for start in range(len(codes) - 15):
             bank = codes[start + p1]
             subbank = codes[start + p2[bank]]
-            kmers.append(bank << 2 | subbank | read_id << 5)
+            kmers.append(bank << 2 | subbank | hit | read_id << 6)
         if kmers:
             kmers[-1] |= 16
         beats = []
@@ -244,14 +305,21 @@ class Engine:
             if not self.beat_queue:
                 if not self.free_tags:
                     return
-                read_id, beats, target = self.next_read()
-                record = Read(self.free_tags.pop(0), target >> 2)
+                source = next(self.reads)
+                if source is None:
+                    return
+                read_id, beats, target = self.next_read(*source)
+                record = Read(self.free_tags.pop(0), target >> 2 if target else -1)
+                record.start_cycle = self.cycle
                 self.read_log.append(record)
                 self.beat_queue.extend(beats)
             read_id, kmers, last = self.beat_queue.popleft()
             record = self.read_log[read_id]
             record.issued += len(kmers)
-            record.last_beat = last
+            if last:
+                # the read's total reaches the tag tracker, and settles there, four cycles later
+                record.last_beat = True
+                record.end_cycle = self.cycle + 4
             self.intake = (read_id, kmers)
 
     # one clock cycle
@@ -265,7 +333,7 @@ class Engine:
         self.lane_returns.append([0] * LANES)
 
         # stage two in the banks
-        entered = [False] * 16
+        hits = [False] * 16
         for bank_index, router in enumerate(self.banks):
             stored, _ = router.stored()
             blocked = 0
@@ -278,10 +346,11 @@ class Engine:
                     continue
                 flit = router.dequeue(port, output)
                 place = 4 * bank_index + output
-                entered[place] = True
-                read_id = flit >> 5
-                self.read_log[read_id].touched.add(place)
-                self.completions.append((cycle + 1 + COMPLETION_LATENCY, read_id))
+                read_id = flit >> 6
+                if flit & 32:
+                    hits[place] = True
+                    self.read_log[read_id].touched.add(place)
+                self.completions.append((cycle + DRAIN_DECISION_LATENCY, read_id))
                 self.fabric_returns[self.forward_delay - 1][4 * port + bank_index] += 1
                 if measure:
                     self.counted += 1
@@ -344,65 +413,134 @@ class Engine:
                 lane.pending = None
 
         self.step_intake()
-        self.step_drains(cycle, entered)
+        self.step_drains(cycle, hits)
         self.cycle = cycle + 1
 
     # completion, drain and result
+    # Each stage below decides on the values its registers hold in this cycle and schedules what it sends
+    # for a later cycle, so the order of the stages within a cycle does not matter.
 
-    def step_drains(self, cycle, entered):
-        while self.completions and self.completions[0][0] <= cycle:
-            read_id = self.completions.popleft()[1]
-            self.read_log[read_id].completed += 1
+    def step_drains(self, cycle, hits):
+        self.step_tracker(cycle)
+        self.step_result(cycle)
+        self.step_score_join(cycle)
+        for bank in range(PORTS):
+            self.step_bank(cycle, bank, hits)
 
-        if self.drain_head < len(self.read_log) and self.drain_credits > 0:
-            record = self.read_log[self.drain_head]
-            if record.last_beat and record.completed == record.issued:
-                for place, drain in enumerate(self.drains):
-                    drain.queue.append((self.drain_head, 1 << record.word if place in record.touched else 0, cycle + 2))
-                self.drain_credits -= 1
-                self.drain_head += 1
+    def step_tracker(self, cycle):
+        completions = self.completions
+        while completions and completions[0][0] <= cycle:
+            self.read_log[completions.popleft()[1]].completed += 1
 
+        # the oldest read is drained once it has ended and every k-mer completed, one drain every other cycle
+        if cycle < self.drain_settled or self.drain_credits == 0 or self.drain_head == len(self.read_log):
+            return
+        record = self.read_log[self.drain_head]
+        if not record.last_beat or cycle < record.end_cycle or record.completed != record.issued:
+            return
+        visible = cycle + DRAIN_COMMAND_LATENCY
         for place, drain in enumerate(self.drains):
-            history = (self.entry_history[place] << 1 | entered[place]) & 0xFF
-            self.entry_history[place] = history
-            drain.block = False
-            if drain.read is None:
-                if not drain.queue or drain.queue[0][2] > cycle:
-                    continue
-                drain.read, drain.words, _ = drain.queue.popleft()
-                drain.wait = 0
-                drain.beats = 0
+            word = record.word if place in record.touched else -1
+            drain.commands.append((visible, word))
+        self.drain_credits -= 1
+        self.drain_head += 1
+        self.drain_settled = cycle + 2
 
-            # beats leave in order, a touched word one cycle after its read
-            unread = drain.words
-            if not unread >> drain.beats & 1:
-                drain.beats += 1
+    def step_result(self, cycle):
+        # output register on m_axis and the queue behind it
+        accept = self.output_valid and next(self.ready)
+        free = not self.output_valid or accept
+        load_queue = free and self.queued > 0
+        load_port = free and self.queued == 0 and self.score_valid
+        push = self.score_valid and not load_port
 
-            # touched words are read in free counter port cycles, lowest first
-            if unread:
-                if history >> COUNTER_SLOT_OFFSET & 1:
-                    drain.wait += 1
-                    if drain.wait >= DRAIN_PATIENCE:
-                        drain.block = True
+        # the fourth beat accepted frees the tag and returns the drain credit
+        if accept:
+            self.score_returns.append(cycle + 2)
+            if self.output_index == 0:
+                self.read_log[len(self.result_order)].result_cycle = cycle
+            elif self.output_index == BEATS - 1:
+                read_id = len(self.result_order)
+                self.result_order.append(read_id)
+                self.free_tags.append(self.read_log[read_id].tag)
+                self.drain_credits += 1
+
+        self.queued += push - load_queue
+        if load_queue or load_port:
+            self.output_index = self.load_index
+            self.load_index = (self.load_index + 1) % BEATS
+        self.output_valid = not free or load_queue or load_port
+
+    def step_score_join(self, cycle):
+        counts = self.reverse_count
+        for bank, arrivals in enumerate(self.reverse_arrivals):
+            while arrivals and arrivals[0] <= cycle:
+                arrivals.popleft()
+                counts[bank] += 1
+        returned = 0
+        if self.score_returns and self.score_returns[0] <= cycle:
+            self.score_returns.popleft()
+            returned = 1
+
+        # a credit returning in this cycle can be used in it
+        take = counts[0] and counts[1] and counts[2] and counts[3] and (self.score_credits or returned)
+        take = 1 if take else 0
+        self.score_credits += returned - take
+        self.score_valid = bool(take)
+        if take:
+            for bank in range(PORTS):
+                counts[bank] -= 1
+                self.join_returns[bank].append(cycle + 3)
+
+    def step_bank(self, cycle, bank, hits):
+        returns = self.join_returns[bank]
+        while returns and returns[0] <= cycle:
+            returns.popleft()
+            self.join_credits[bank] += 1
+        drains = self.drains[4 * bank:4 * bank + 4]
+        for drain in drains:
+            in_flight = drain.in_flight
+            while in_flight and in_flight[0] <= cycle:
+                in_flight.popleft()
+                drain.count += 1
+
+        # the join waits for a beat from every sub-bank and a credit for the fabric's buffer
+        take = 0
+        if drains[0].count and drains[1].count and drains[2].count and drains[3].count and self.join_credits[bank]:
+            take = 1
+            self.join_credits[bank] -= 1
+            self.reverse_arrivals[bank].append(cycle + 2)
+
+        for subbank, drain in enumerate(drains):
+            place = 4 * bank + subbank
+            history = (self.hit_history[place] << 1 | hits[place]) & 0xFF
+            self.hit_history[place] = history
+            block = False
+            done = 0
+            zero = 0
+            commands = drain.commands
+            if commands and commands[0][0] <= cycle and drain.reserved < BEAT_QUEUE:
+                if commands[0][1] == drain.beat_index:
+                    # a touched word takes the counter read port when no hit holds it
+                    if history >> COUNTER_SLOT_OFFSET & 1:
+                        block = drain.wait == DRAIN_PATIENCE - 1
+                        drain.wait = (drain.wait + 1) % DRAIN_PATIENCE
+                    else:
+                        drain.in_flight.append(cycle + DRAIN_READ_LATENCY)
                         drain.wait = 0
-                else:
-                    drain.words = unread & (unread - 1)
-                    drain.wait = 0
-            if drain.beats < 4:
-                continue
-            record = self.read_log[drain.read]
-            record.finished += 1
-            if record.finished == 16:
-                end = max(cycle + REVERSE_LATENCY, self.output_free + 4)
-                self.output_free = end
-                self.results.append((end, drain.read))
-            drain.read = None
-
-        while self.results and self.results[0][0] <= cycle:
-            read_id = self.results.popleft()[1]
-            self.result_order.append(read_id)
-            self.free_tags.append(self.read_log[read_id].tag)
-            self.drain_credits += 1
+                        done = 1
+                elif drain.reserved == drain.count:
+                    # an untouched word is a zero beat once no read is in flight ahead of it
+                    zero = 1
+                    done = 1
+                if done:
+                    drain.beat_index += 1
+                    if drain.beat_index == BEATS:
+                        drain.beat_index = 0
+                        commands.popleft()
+            drain.block = block
+            drain.reserved += done - take
+            drain.count += zero - take
 
     def run(self, warmup, cycles):
         self.measuring = False
@@ -425,6 +563,11 @@ class Engine:
             record = self.read_log[read_id]
             if not record.last_beat or record.completed != record.issued:
                 raise AssertionError(f"read {read_id} left before its k-mers were counted")
+        for drain in self.drains:
+            if not drain.count <= drain.reserved <= BEAT_QUEUE:
+                raise AssertionError("sub-bank beat queue out of range")
+        if max(self.reverse_count) > REVERSE_BUFFER or self.queued > SCORE_BUFFER - 1:
+            raise AssertionError("reverse buffer overflow")
         return len(self.result_order)
 
 

@@ -53,6 +53,7 @@ var
   queue: array [tag_t] of tag_t;
   queued: queue_t;
   pointer: pointer_t;
+  beats: pointer_t;
   waited: wait_t;
 
   -- value every read must see
@@ -110,10 +111,14 @@ begin
   ClearAccess(next_address);
   finished := false;
 
-  -- read stage: check, then increment into the write register
+  -- read stage: check, then increment into the write register or a beat into the queue
   if reading.valid then
     value := Bypassed(reading);
     assert value = expected[reading.tag][reading.word] "read misses the latest value";
+    if reading.kind = Drain then
+      assert reading.word = beats "beat out of order";
+      beats := beats + 1;
+    end;
     if reading.kind = Update then
       if value[reading.lane] < COUNT_MAX then
         value[reading.lane] := value[reading.lane] + 1;
@@ -135,15 +140,19 @@ begin
     next_address.lane := update % LANES;
   end;
 
-  -- drain: an untouched word gives a zero beat, a touched word needs a free port cycle
+  -- drain: an untouched word gives a zero beat once no read is in flight, a touched word needs a free port cycle
   if queued > 0 then
     head := queue[0];
     if pointer < WORDS then
       if !touched[head][pointer] then
-        for lane: lane_t do
-          assert expected[head][pointer][lane] = 0 "untouched word holds a count";
+        if !DrainInFlight() then
+          for lane: lane_t do
+            assert expected[head][pointer][lane] = 0 "untouched word holds a count";
+          end;
+          assert pointer = beats "beat out of order";
+          beats := beats + 1;
+          pointer := pointer + 1;
         end;
-        pointer := pointer + 1;
       elsif update = UPDATES then
         next_address.valid := true;
         next_address.kind := Drain;
@@ -194,9 +203,11 @@ begin
     if queued > 0 then
       phase[queue[0]] := Draining;
       pointer := 0;
+      beats := 0;
       waited := 0;
     else
       undefine pointer;
+      undefine beats;
       undefine waited;
     end;
   end;
@@ -208,6 +219,7 @@ begin
     if queued = 1 then
       phase[request] := Draining;
       pointer := 0;
+      beats := 0;
       waited := 0;
     else
       phase[request] := Queued;
@@ -247,6 +259,7 @@ begin
   undefine queue;
   queued := 0;
   undefine pointer;
+  undefine beats;
   undefine waited;
 end;
 
