@@ -7,10 +7,10 @@ it. They worked concrete cases through it and recomputed its budgets, and
 each fault below comes with the case that shows it. Rows 1 to 10 and L1 to L5
 are from the first review, and rows A to E from a second review of the fixed
 plan. Rows F to J cover changes to the architecture made after the first RTL,
-each with the case that called for it, and row J is still open. Bench runs are
-named by their ``+test`` argument. Workload figures are ``FIGURE
-kmers_per_cycle`` of ``+test=workload`` at the commit named, and the model's
-figures come from ``make throughput``.
+each with the case that called for it. Bench runs are named by their ``+test``
+argument. Workload figures are ``FIGURE kmers_per_cycle`` of ``+test=workload``
+at the commit named, and the model's figures come from ``make throughput`` on
+the model committed with this document unless a commit is named.
 
 ===  ==================================  ========  ==============================  ============================
 Row  Failing case                        Severity  Fix                             Covered by
@@ -121,26 +121,33 @@ H    The ``apb_pready`` flop was reset   medium    ``apb_pready`` is ANDed with 
      still completed at that edge,
      inside the reset.
 I    Row A at the chosen depth. At       high      ``BUFFER_DEPTH`` is 6, where    the model's throughput
-     depth 5 the model gives revision 2            the model gives 11.45 and       table, ``+test=workload``,
-     11.28, but the workload run of                11.42 and the workload run      the revision-2 bench run
-     revision 1 is 0.29 below the model            11.31. The cell counts at       after the ECO
-     there (11.11 against 11.40), which            depth 6 are not yet measured.
-     leaves revision 2 at about 11.0
-     with no margin, and an ECO cannot
+     depth 5 the model of commit                   the model gives 11.60 for       table, ``+test=workload``,
+     61fc59f gives revision 2 11.28,               revision 1 and 11.57 for        the revision-2 bench run
+     but the workload run of revision 1            revision 2 on the               after the ECO
+     is 0.29 below the model there                 specification's workload
+     (11.11 against 11.40), which                  (11.08 for revision 2 at depth
+     leaves revision 2 at about 11.0               5). The cell counts at depth 6
+     with no margin, and an ECO cannot             are not yet measured.
      add an entry.
-J    With every read from a target, a    high      None yet. A shorter wait        the model's all-hits column,
-     drain needs a counter read in                 before the forced bubble is     no testbench run yet
-     nearly every sub-bank, a read                 the candidate.
-     waits up to 16 cycles for a cycle
-     that no hit holds before it forces
-     a bubble, and the joins wait for
-     the slowest sub-bank. The model
-     gives 10.38 k-mers a cycle at
-     depth 6 (10.34 in revision 2). The
+J    With every read from a target, a    high      A waiting drain read forces     ``+test=workload``, the
+     drain needs a counter read in                 its bubble after 4 cycles       model's throughput table
+     nearly every sub-bank, a read                 (commit ffa5dcd). With every
+     waits up to 16 cycles for a cycle             read from a target the
+     that no hit holds before it forces            workload run at commit 61fc59f
+     a bubble, and the joins wait for              gives 11.58 at depth 6 (10.40
+     the slowest sub-bank. The model of            with a wait of 8, 10.80 with
+     commit 61fc59f gives 10.38 k-mers             2), and the model 11.60 (11.57
+     a cycle at depth 6 (10.34 in                  in revision 2). The committed
+     revision 2), and a testbench built            workload run went from 11.31
+     by hand with every read from a                to 11.96 (commits 01a2301 and
+     target gives 10.08 (commit 61fc59f            ffa5dcd).
+     with a wait of 16). The committed
      workload run has one read in ten
      from no target and does not show
      it.
 ===  ==================================  ========  ==============================  ============================
 
-The top's IR run, the ECO runs, ``+test=hotspot`` and a testbench run with
-every read from a target do not exist yet.
+The top's IR run, the ECO runs and ``+test=hotspot`` do not exist yet. The
+workload figures with every read from a target come from a testbench built by
+hand, because the committed ``+test=workload`` still draws one read in ten from
+no target.

@@ -330,7 +330,7 @@ resource. Where the order is free, the table says so.
      - Counts from zero. The drain cleared the touched bits, and no bypass
        entry stays valid past its own cycle.
    * - A drain read and a hit read in one sub-bank in one cycle
-     - The hit takes the read port and the drain waits. After 16 cycles of
+     - The hit takes the read port and the drain waits. After 4 cycles of
        waiting the sub-bank blocks its stage-two output for one cycle, and the
        drain reads four edges later.
    * - The zero beat of an untouched word while a drain read of an earlier

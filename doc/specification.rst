@@ -362,8 +362,11 @@ pipeline. An untouched word is not read. It goes into the beat queue as a zero
 beat once no read of the sub-bank is in flight, so that it never overtakes the
 beat of an earlier word. A read is offered only while the queue has room for
 it, counting reads in flight, so the queue never overflows. A read that has
-waited 16 cycles blocks the sub-bank's stage-two output for one cycle, which
-frees a read cycle four edges later.
+waited 4 cycles blocks the sub-bank's stage-two output for one cycle, which
+frees a read cycle four edges later. We keep the wait short because, with
+every read from a target, nearly every sub-bank has a word to read for each
+drain and the joins wait for the slowest of the 16. A wait of 2 already costs
+more stage-two cycles in bubbles than it saves (Throughput).
 
 The bank join waits until every one of its four sub-banks has a beat and it
 holds a credit for the fabric's reverse buffer of that bank, which has four
@@ -494,8 +497,14 @@ the pace. A 150-base read from a target sends about 8 k-mers to each sub-bank
 and so touches one word in nearly all of them. That word's read must find a
 cycle in which no hit holds the counter read port. At 11 k-mers a cycle such
 cycles are about 5 in 16, but they come as short gaps between runs of hits,
-and the read forces a bubble only after 16 cycles. A read from no target
+so a read may have to wait and force its bubble. A read from no target
 touches no word and drains without a counter read.
+
+``+test=workload``, built by hand from commit 61fc59f with every read drawn
+from a target and only ``WAIT_CYCLES`` of ``rtl/kse_subbank_drain.sv``
+changed, gave 10.08 k-mers a cycle at depth 6 with a wait of 16, 11.58 with 4
+and 10.80 with 2. The run record Workload throughput and buffer depth, section Drain
+wait, has the full set.
 
 The other interfaces have room. At 11 k-mers a cycle a 150-base read finishes
 every 135/11 = 12.3 cycles. It needs 5 intake beats and 4 result beats in that
@@ -509,42 +518,38 @@ Buffer depth
 
 We take the depth from the model's throughput table and from the workload run
 on the RTL. The table (``make throughput``) gives k-mers a cycle against
-``BUFFER_DEPTH`` (3 to 6), the timing of ``fwd_credit`` and the revision, on the
-traffic of the testbench's workload run, with the lane credit used in the
-cycle it arrives and, for comparison, captured in a flop. The workload run
-(``+test=workload``) measures revision 1 over the middle 216 of its 360 reads,
-about 2,600 cycles, so it is noisier than the model's 80,000 cycles.
+``BUFFER_DEPTH`` (3 to 6), the timing of ``fwd_credit`` and the revision. Its
+reads follow the specification's workload, each drawn from a target, with the
+lane credit used in the cycle it arrives and, for comparison, captured in a
+flop. A last column has one read in ten from no target, as in the committed
+testbench's workload run. The workload run (``+test=workload``) measures
+revision 1 over the middle 216 of its 360 reads, about 2,500 cycles, so it is
+noisier than the model's 80,000 cycles.
 
-.. table:: K-mers a cycle with both credits used on arrival
+.. table:: K-mers a cycle from the model with both credits used on arrival
 
-   ============  ===========  ===========  ===================
-   BUFFER_DEPTH  Model rev 1  Model rev 2  Workload run, rev 1
-   ============  ===========  ===========  ===================
-   4             11.06        10.15        11.01
-   5             11.40        11.28        11.11
-   6             11.45        11.42        11.31
-   ============  ===========  ===========  ===================
+   ============  ==========  ==========  ====================================
+   BUFFER_DEPTH  Revision 1  Revision 2  Revision 1, one in ten from no target
+   ============  ==========  ==========  ====================================
+   4             10.82       9.97        10.91
+   5             11.56       11.08       11.70
+   6             11.60       11.57       12.22
+   ============  ==========  ==========  ====================================
 
 The model figures are from ``make throughput`` on the model as committed with
-this document. The workload run at depth 6 is the sign-off figure
-``bench_kmers_per_cycle`` of commit 01a2301, and the runs at depths 4 and 5
-are the same test on that commit with ``BUFFER_DEPTH`` changed in
-``rtl/kse_pkg.sv``. Revision 2 has not run on the RTL, because its allocator
-change is the ECO.
+this document. At depth 6 the workload run of revision 1 gives 11.58 with
+every read from a target (the build by hand under Throughput) and 11.96 with
+one read in ten from no target (``bench_kmers_per_cycle`` of ``signoff run
+signoff/kse_top.toml --only design,bench`` at commit ffa5dcd). The RTL thus
+runs 0.02 k-mers a cycle below the model on the specification's workload and
+0.26 below it on the mixed one. Revision 2 has not run on the RTL, because its
+allocator change is the ECO.
 
-The RTL runs 0.05 to 0.3 k-mers a cycle below the model. At depth 5 revision 1
-reaches only 11.11, and the same gap would leave revision 2 at about 11.0 with
-no margin, while an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is
-therefore 6, where the model gives 11.45 for revision 1 and 11.42 for revision
-2, and the workload run gives 11.31. Depth 6 is also expected to come nearest
-the planned 116,000 cells, but the cell counts at depth 6 have not been
-measured yet.
-
-One read in ten of the workload comes from no target. With every read from a
-target, which is the traffic that the specification's 11 k-mers a cycle refers
-to, the model gives only 10.38 for revision 1 and 10.34 for revision 2 at depth
-6, because drain reads wait for free counter cycles in all 16 sub-banks. This
-shortfall is open, and the design review document lists it as row J.
+At depth 5 the model gives revision 2 only 11.08, which leaves no margin, and
+an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is therefore 6, where the
+model gives 11.60 for revision 1 and 11.57 for revision 2. Depth 6 is also
+expected to come nearest the planned 116,000 cells, but the cell counts at
+depth 6 have not been measured yet.
 
 Configuration
 =============
@@ -990,7 +995,7 @@ The models are smaller than the engine, and each leaves out the following.
   update is a hit, and the beat queue has no limit and no join behind it. The
   size of 2 tags, 2 words and 2 lanes runs out of memory, so it runs as the two
   smaller sizes above. A waiting drain read forces a free counter address
-  register after 2 cycles instead of a bubble at the sub-bank input after 16.
+  register after 2 cycles instead of a bubble at the sub-bank input after 4.
   A drain command may arrive in any cycle after the tag's last update has
   reached the write register, and a tag may be reused in the cycle after its
   clear, both earlier than the engine allows. The macro powers up with every

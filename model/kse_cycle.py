@@ -25,7 +25,7 @@ COUNTER_SLOT_OFFSET = 3
 DRAIN_READ_LATENCY = 3
 
 # A drain read that waits this many cycles blocks the sub-bank's stage-two output for one cycle
-DRAIN_PATIENCE = 16
+DRAIN_PATIENCE = 4
 
 # Sub-bank beat queue, fabric reverse buffer per bank and the top's score buffer
 BEAT_QUEUE = 4
@@ -154,9 +154,9 @@ class SubbankDrain:
 # Read sources yield (bases, class), where class 0 marks a read whose k-mers all miss, or None for a cycle
 # in which no read is offered
 
-def workload_reads(seed, length=150, missing_percent=10, classes=8):
-    """Reads of uniform random bases as in the testbench's workload run, missing_percent of them from no
-    target and the rest from one of the targets, whose k-mers all hit in its class."""
+def workload_reads(seed, missing_percent=0, length=150, classes=8):
+    """Reads of uniform random bases, each from one of the targets, whose k-mers all hit in its class,
+    except missing_percent of them from no target."""
     generator = random.Random(seed)
     while True:
         codes = [generator.randrange(4) for _ in range(length)]
@@ -164,13 +164,6 @@ def workload_reads(seed, length=150, missing_percent=10, classes=8):
             yield codes, 0
         else:
             yield codes, generator.randrange(1, classes + 1)
-
-
-def balanced_reads(seed, length=150):
-    """Reads of uniform random bases, each from one target class whose k-mers all hit."""
-    generator = random.Random(seed)
-    while True:
-        yield [generator.randrange(4) for _ in range(length)], generator.randrange(1, 16)
 
 
 def hotspot_reads(length=150):

@@ -35,15 +35,10 @@ def command_generate(arguments):
 
 
 def throughput_point(point):
-    depth, registered, revision, registered_lane, workload, cycles = point
-    if workload == "workload":
-        reads = kse_cycle.workload_reads(1)
-        ready = kse_cycle.stream_ready(2)
-    else:
-        reads = kse_cycle.balanced_reads(1)
-        ready = None
+    depth, registered, revision, registered_lane, missing_percent, cycles = point
     engine = kse_cycle.Engine(depth, registered, revision, registered_lane_credit=registered_lane,
-                              reads=reads, ready=ready)
+                              reads=kse_cycle.workload_reads(1, missing_percent),
+                              ready=kse_cycle.stream_ready(2))
     rate, _ = engine.run(WARMUP, cycles)
     engine.check_results()
     return rate
@@ -53,8 +48,8 @@ def hotspot_point(hold):
     return kse_cycle.hotspot(hold, depth=DESIGN_DEPTH)
 
 
-# design setting first, then the registered lane credit, then every read from a target
-COLUMNS = ((False, "workload"), (True, "workload"), (False, "all hits"))
+# design setting first, then the registered lane credit, then one read in ten from no target
+COLUMNS = ((False, 0), (True, 0), (False, 10))
 
 
 def command_throughput(arguments):
@@ -64,8 +59,8 @@ def command_throughput(arguments):
         for registered in (False, True):
             for revision in (1, 2):
                 rows.append((depth, registered, revision))
-                for registered_lane, workload in COLUMNS:
-                    points.append((depth, registered, revision, registered_lane, workload, arguments.cycles))
+                for registered_lane, missing_percent in COLUMNS:
+                    points.append((depth, registered, revision, registered_lane, missing_percent, arguments.cycles))
     with multiprocessing.Pool(arguments.jobs) as pool:
         rates = pool.map(throughput_point, points)
         hotspots = pool.map(hotspot_point, (False, True))
@@ -78,15 +73,16 @@ def command_throughput(arguments):
         "same commit as this file. Do not edit.",
         "",
         f"Sustained k-mers per cycle from the cycle model, over {arguments.cycles} cycles after a warm-up of",
-        f"{WARMUP}, with P1 = 0, every P2 = 1, 32 tags and 4 drain credits. The workload is that of the",
-        "testbench's ``+test=workload``: 150-base reads of uniform random bases, 90% of them from one of",
-        "eight targets (every k-mer hits in the target's class) and 10% from no target (every k-mer misses),",
-        "with ``m_axis_tready`` held at a level drawn as 1 with 92% odds for 1 to 3 cycles. The lane credit is",
-        "used in the cycle it arrives, as in the design. The next column captures it in a flop first, for",
-        "comparison. The last column has every read from one of 15 targets and ``m_axis_tready`` always 1.",
+        f"{WARMUP}, with P1 = 0, every P2 = 1, 32 tags and 4 drain credits. The reads follow the",
+        "specification's workload. Each has 150 uniform random bases and is drawn from one of eight targets,",
+        "whose k-mers all hit in the target's class. ``m_axis_tready`` is held at a level drawn as 1",
+        "with 92% odds for 1 to 3 cycles, as in the testbench. The lane credit is used in the cycle it",
+        "arrives, as in the design. The next column captures it in a flop first, for comparison. The last",
+        "column has one read in ten from no target (every k-mer misses), with the lane credit on arrival.",
         "",
     ]
-    header = ("BUFFER_DEPTH", "fwd_credit", "revision", "k-mers per cycle", "lane credit registered", "all hits")
+    header = ("BUFFER_DEPTH", "fwd_credit", "revision", "k-mers per cycle", "lane credit registered",
+              "10% from no target")
     table = []
     for index, (depth, registered, revision) in enumerate(rows):
         values = rates[3 * index:3 * index + 3]
@@ -203,7 +199,8 @@ def self_test():
     expect_equal("P2 equal to P1 refused", refused, True, checks)
 
     # cycle model: order, counts and the hold rule
-    for label, reads in (("all hits", kse_cycle.balanced_reads(7)), ("workload", kse_cycle.workload_reads(7))):
+    for label, missing_percent in (("every read from a target", 0), ("one in ten from no target", 10)):
+        reads = kse_cycle.workload_reads(7, missing_percent)
         engine = kse_cycle.Engine(4, False, 2, reads=reads, ready=kse_cycle.stream_ready(8))
         engine.run(500, 3000)
         expect_equal(f"reads finished in order, {label}", engine.check_results() > 10, True, checks)

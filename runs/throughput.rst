@@ -47,12 +47,57 @@ buffer depth   drain reads         lane credit          k-mers a cycle
 6              touched words       on arrival           11.31
 =============  ==================  ===================  ===============
 
-The model's table (``model/throughput.rst``) runs about half a k-mer a cycle above the RTL at depth 5 and
-gives revision 2 about half a k-mer less than revision 1 there, so depth 5 would leave revision 2 near 10.6.
-We set depth 6 (commit 5ef1ed6), which the workload run puts at 11.31 for revision 1.
+The model's table (``model/throughput.rst`` at commit ffa5dcd) runs about half a k-mer a cycle above the RTL
+at depth 5 and gives revision 2 about half a k-mer less than revision 1 there, so depth 5 would leave revision 2
+near 10.6. We set depth 6 (commit 5ef1ed6), which the workload run puts at 11.31 for revision 1.
 
 Not checked
 -----------
 
 Revision 2 has not been built, so its figure at depth 6 rests on the model. The probe counters were not kept,
 since the testbench may not reach inside the design.
+
+Drain wait
+----------
+
+The specification's workload draws every read from a target, while ``+test=workload`` draws one read in ten
+from no target. Built by hand with every read from a target, the same test gave only 10.08 k-mers a cycle at
+depth 6 (commit 61fc59f with ``WAIT_CYCLES`` set back to 16).
+
+With every read from a target, about 0.7 hits a cycle reach each sub-bank, and nearly every sub-bank has one
+touched word to read for each drain. That read waits for a cycle in which no hit holds the counter read port,
+and the sub-bank blocked its stage-two output to make one only after 16 cycles of waiting. The joins wait for
+the slowest of the 16 sub-banks, so one long wait held back the whole drain. A read from no target needs no
+counter read, which is why the committed workload run showed little of this.
+
+We tried waits of 8, 4 and 2 by changing ``WAIT_CYCLES`` in ``rtl/kse_subbank_drain.sv``. A wait of 4 gave
+the most, and at 2 the bubbles cost more stage-two cycles than the drain gained. The wait is now 4 (commit
+ffa5dcd), and the cycle model's ``DRAIN_PATIENCE`` follows it. The sign-off run at ffa5dcd, still with one
+read in ten from no target, printed the following. The intake was stalled in more than half of the window, so
+the figure is the engine's own rate.
+
+::
+
+   FIGURE kmers_per_cycle 11.96
+   45265.019 ns  intake stalled in 1358 of 2438 window cycles
+   45283.199 ns  360 reads, 360 results, 48600 k-mers
+   BENCH PASS
+
+The first column is ``FIGURE kmers_per_cycle`` of ``+test=workload`` built by hand from commit 61fc59f, with
+every read drawn from a target and only ``WAIT_CYCLES`` changed. The second is ``bench_kmers_per_cycle`` of
+``signoff run signoff/kse_top.toml --only design,bench`` at commits 01a2301 (16) and ffa5dcd (4). The last is
+the cycle model in the same commit as this record, with every read from a target, revision 1 and both credits
+on arrival, with ``DRAIN_PATIENCE`` changed by hand. All are at depth 6.
+
+===========  ========================  ==============================  =====
+Wait cycles  Every read from a target  One read in ten from no target  Model
+===========  ========================  ==============================  =====
+16           10.08                     11.31                           10.29
+8            10.40                     not run                         10.75
+4            11.58                     11.96                           11.60
+2            10.80                     not run                         11.36
+===========  ========================  ==============================  =====
+
+Each figure is a single run. Waits of 3, 5 and 6 were not tried. At the new wait only depth 6 and revision 1
+have run on the RTL, and the other depths and revision 2 rest on the model's table. The committed testbench
+still draws one read in ten from no target, so its sign-off figure is not yet the specification's workload.
