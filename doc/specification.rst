@@ -547,9 +547,10 @@ allocator change is the ECO.
 
 At depth 5 the model gives revision 2 only 11.08, which leaves no margin, and
 an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is therefore 6, where the
-model gives 11.60 for revision 1 and 11.57 for revision 2. Depth 6 is also
-expected to come nearest the planned 116,000 cells, but the cell counts at
-depth 6 have not been measured yet.
+model gives 11.60 for revision 1 and 11.57 for revision 2. Depth 6 also comes
+nearest the planned 116,000 cells. Synthesis gives the engine 118,300 cells at
+depth 6 and 108,960 at depth 5 (bank 19,277, fabric 25,241 and top 15,951 at
+depth 6), as the run record on cells against buffer depth shows.
 
 Configuration
 =============
