@@ -1,9 +1,9 @@
-// 4x4 router with output-sorted input buffers and credit flow control
+// 4x4 router of the k-mer butterfly
 //
 // Each input buffers BUFFER_DEPTH flits and requests every output it holds a flit for. The allocator
 // grants at most one flit per input and per output each cycle, and the oldest flit of each granted pair
-// goes straight into that output's register. With COUNT_CREDITS cleared the router keeps no credit
-// counters and an output is held only by out_block.
+// goes straight into that output's register. Stage one counts credits per output (COUNT_CREDITS set),
+// stage two relies on out_block alone, and out_block holds an output in either case.
 module kse_router
   import kse_pkg::*;
 #(

@@ -19,6 +19,7 @@ module kse_router_input
   output logic in_credit
 );
 
+  // Entries, with a one-hot output per held flit and zero when free
   flit_t entry_flit [BUFFER_DEPTH];
   logic [PORTS-1:0] entry_route [BUFFER_DEPTH];
 
@@ -54,7 +55,8 @@ module kse_router_input
   end
 
   // Age order
-  // ahead[e][f] is set when entry f was written before entry e. One bit is kept per pair.
+  // ahead[e][f] is set when entry f was written before entry e, with one bit kept per pair. The bits
+  // have no reset, because a pair is only compared once both of its entries have been written.
   logic [BUFFER_DEPTH-1:0] ahead [BUFFER_DEPTH];
 
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_age_row
