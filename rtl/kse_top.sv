@@ -49,7 +49,6 @@ module kse_top
   localparam int TOP_SCAN_BASE = FABRIC_SCAN_BASE + FABRIC_SCAN_CHAINS;
 
   // Resets
-  logic core_reset_released;
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -119,18 +118,14 @@ module kse_top
   logic result_accept;
 
   // Core reset
-  // One register drives the synchronous reset of the top's core logic and of every partition, so that all of
-  // it leaves reset on the same edge.
+  // One synchronizer output drives the synchronous reset of the top's core logic and of every partition, so
+  // that all of it leaves reset on the same edge.
   kse_reset_sync u_core_reset_sync (
     .clk (clk),
     .rst_n (rst_n),
     .test_mode (test_mode),
-    .sync_rst_n (core_reset_released)
+    .sync_rst_n (core_rst_n)
   );
-
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_released;
-  end
 
   // APB reset
   kse_reset_sync u_apb_reset_sync (
