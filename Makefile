@@ -16,6 +16,9 @@ help:
 	@echo "make model        Murphi models of the read protocol and counter pipeline"
 	@echo "make throughput   the model's throughput table"
 	@echo "make place-LEVEL  synthesis, floorplan and placement of kse_bank, kse_fabric or kse_top"
+	@echo "make views-LEVEL  abstract and timing views of kse_bank or kse_fabric for the top"
+	@echo "make pictures-LEVEL  a small picture of the placed level"
+	@echo "make early-LEVEL  sign-off's early constraint checks, as CI runs them"
 	@echo "make ci           the continuous-integration set"
 	@echo "make signoff      every level from a clean checkout, then sign-off"
 
@@ -31,9 +34,19 @@ ci-signoff:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci-$$level || exit 1; \
 	done
 
-ci-early: ci-flow synth-kse_fabric synth-kse_top
-	$(SIGNOFF) run signoff/kse_bank.toml --early $(call kse_results,kse_bank)/3_3_place_gp.def --out build/signoff/early-kse_bank
-	$(SIGNOFF) run signoff/kse_fabric.toml --early build/kse_fabric/synth/kse_fabric.v --out build/signoff/early-kse_fabric
-	$(SIGNOFF) run signoff/kse_top.toml --early build/kse_top/synth/kse_top.v --out build/signoff/early-kse_top
+# Early checks take the bank as ci-flow placed it and the other levels as synthesized, since CI places
+# only the bank. CI builds no partition views either, so the top's paths into its partitions are left out.
+KSE_EARLY_kse_bank := $(call kse_results,kse_bank)/3_3_place_gp.def
+KSE_EARLY_kse_fabric := build/kse_fabric/synth/kse_fabric.v
+KSE_EARLY_kse_top := build/kse_top/synth/kse_top.v
+
+.PHONY: $(foreach level,$(LEVELS),early-$(level))
+early-kse_bank: ci-flow
+early-kse_fabric: synth-kse_fabric
+early-kse_top: synth-kse_top
+$(foreach level,$(LEVELS),early-$(level)):
+	$(SIGNOFF) run signoff/$(@:early-%=%).toml --early $(KSE_EARLY_$(@:early-%=%)) --out build/signoff/$@
+
+ci-early: $(foreach level,$(LEVELS),early-$(level))
 
 ci: ci-signoff ci-early

@@ -51,16 +51,25 @@ set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$bus -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Scan
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports carry data only while shifting, and the shift mode gives them half of its 10 ns cycle on each
+# side, so here they keep only 100 ps outside. The last chain holds the APB side's flops and shifts on pclk.
+set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[37]}]]
+set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[37]}]]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$bus -max 100 [get_ports {scan_in[37]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$bus -max 100 [get_ports {scan_out[37]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[37]}]
 
 # Reset pins
-# rst_n and presetn are asserted at any time. They clear the synchronizers directly, and rst_n also
-# closes both streams at the ports within the cycle, so these paths are bounded to one clk period
-# and have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# rst_n and presetn are asserted at any time. They clear the synchronizers directly, rst_n also closes
+# both streams at the ports and presetn holds apb_pready low, so each pin is bounded to one period of its
+# own clock and has no hold check. The APB output delay counts inside presetn's bound.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Configuration crossing

@@ -33,18 +33,20 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival pclk]
 
 # Ports
-# Shift runs at 10 ns on both clocks, and every port keeps half of the cycle on each side. The reset
-# pins stay asynchronous, as below.
-set core_inputs [delete_from_list $inputs [get_ports {apb_* rst_n presetn}]]
-set core_outputs [delete_from_list $outputs [get_ports apb_*]]
+# Shift runs at 10 ns on both clocks, and every port keeps half of the cycle on each side. The last scan
+# chain holds the APB side's flops and shifts on pclk. The reset pins stay asynchronous, as below.
+set bus_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[37]}]
+set bus_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[37]}]
+set core_inputs [delete_from_list $inputs [concat $bus_inputs [get_ports {rst_n presetn}]]]
+set core_outputs [delete_from_list $outputs $bus_outputs]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set_input_delay {*}$bus -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$bus -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay {*}$bus -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$bus -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$bus -max 5000 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max 5000 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
 
 # Reset pins
 # rst_n and presetn are asserted at any time. They clear the synchronizers directly, and rst_n also

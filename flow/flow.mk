@@ -37,12 +37,13 @@ KSE_KEEP_kse_top :=
 # Libraries
 # Threshold flavours follow each level's layout settings, the first giving the flops.
 kse_vt = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(KSE_ROOT)/flow/$(1)/config.mk)
-kse_slow_libs = $(foreach vt,$(call kse_vt,$(1)), \
-  $(KSE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KSE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KSE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KSE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(KSE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+kse_corner_libs = $(foreach vt,$(call kse_vt,$(1)), \
+  $(KSE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KSE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(KSE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KSE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(KSE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+kse_slow_libs = $(call kse_corner_libs,$(1),SS)
 kse_lefs = $(KSE_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(call kse_vt,$(1)),$(KSE_LEF_DIR)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(KSE_MACRO_LEFS_$(1))
@@ -50,6 +51,14 @@ kse_lefs = $(KSE_LEF_DIR)/asap7_tech_1x_201209.lef \
 KSE_MACROS_kse_bank := fakeram_256x64 fakeregfile_128x64
 KSE_MACRO_LIBS_kse_bank := $(foreach macro,$(KSE_MACROS_kse_bank),$(KSE_LIB_DIR)/$(macro).lib)
 KSE_MACRO_LEFS_kse_bank := $(foreach macro,$(KSE_MACROS_kse_bank),$(KSE_LEF_DIR)/$(macro).lef)
+
+# Partition views
+# The top reads each partition as its abstract and one Liberty view a corner.
+KSE_PARTITIONS := kse_bank kse_fabric
+kse_views = $(KSE_BUILD)/$(1)/views
+KSE_VIEW_LEFS_kse_top := $(foreach level,$(KSE_PARTITIONS),$(call kse_views,$(level))/$(level).lef)
+KSE_VIEW_LIBS_kse_top := $(foreach level,$(KSE_PARTITIONS),$(call kse_views,$(level))/$(level)_slow.lib)
+KSE_FAST_VIEW_LIBS_kse_top := $(foreach level,$(KSE_PARTITIONS),$(call kse_views,$(level))/$(level)_fast.lib)
 
 include $(KSE_ROOT)/tools/kse.mk
 
@@ -69,10 +78,28 @@ kse_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*' \
   -o $(call kse_results,$(1))/1_1_yosys_canonicalize.rtlil
 
+# Reports and checks of a saved stage: $(1) level, $(2) mode (default func)
 kse_report_env = KSE_LEVEL=$(1) \
   KSE_PLATFORM=$(KSE_PLATFORM) \
-  KSE_LIBS='$(call kse_slow_libs,$(1)) $(KSE_MACRO_LIBS_$(1))' \
-  KSE_SDC=$(KSE_ROOT)/constraints/$(1).func.sdc
+  KSE_LIBS='$(call kse_slow_libs,$(1)) $(KSE_MACRO_LIBS_$(1)) $(KSE_VIEW_LIBS_$(1))' \
+  KSE_SDC=$(KSE_ROOT)/constraints/$(1).$(or $(2),func).sdc
+
+kse_corner_tag_slow := SS
+kse_corner_tag_typical := TT
+kse_corner_tag_fast := FF
+kse_view_env = KSE_LEVEL=$(1) KSE_CORNER=$(2) \
+  KSE_PLATFORM=$(KSE_PLATFORM) \
+  KSE_LIBS='$(call kse_corner_libs,$(1),$(kse_corner_tag_$(2))) $(KSE_MACRO_LIBS_$(1))' \
+  KSE_SDC=$(KSE_ROOT)/constraints/$(1).func.sdc \
+  KSE_DB=$(call kse_results,$(1))/3_place.odb \
+  KSE_VIEWS=$(call kse_views,$(1))
+
+kse_placed_def = KSE_DB=$(call kse_results,$(1))/3_place.odb KSE_DEF=$(call kse_results,$(1))/3_place.def \
+  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_def.tcl > $(KSE_BUILD)/$(1)/placed_def.log
+
+kse_placed_report = $(call kse_report_env,$(1),$(2)) KSE_MODE=$(2) \
+  KSE_DB=$(call kse_results,$(1))/3_place.odb KSE_OUT=$(KSE_BUILD)/$(1) \
+  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/placed_report.tcl > $(KSE_BUILD)/$(1)/placed_$(2).log
 
 define kse_flow_rules
 $(KSE_BUILD)/$(1)/floorplan/floorplan.json: $(KSE_ROOT)/flow/floorplan/floorplan.py
@@ -92,19 +119,26 @@ $(call kse_results,$(1))/1_2_yosys.sdc: $(KSE_ROOT)/constraints/$(1).func.sdc
 synth-$(1): $(KSE_BUILD)/$(1)/synth/$(1).v
 
 kse_inputs_$(1) := $(call kse_results,$(1))/1_2_yosys.v $(call kse_results,$(1))/1_2_yosys.sdc \
-  $(KSE_BUILD)/$(1)/floorplan/floorplan.json
+  $(KSE_BUILD)/$(1)/floorplan/floorplan.json $(KSE_VIEW_LEFS_$(1)) $(KSE_VIEW_LIBS_$(1)) $(KSE_FAST_VIEW_LIBS_$(1))
 
 floorplan-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) floorplan
 
 place-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) place
-	$(kse_report_env) KSE_DB=$(call kse_results,$(1))/3_place.odb KSE_OUT=$(KSE_BUILD)/$(1) \
-	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/placed_report.tcl > $(KSE_BUILD)/$(1)/placed_report.log
-	grep "^worst\|^cells\|^utilization" $(KSE_BUILD)/$(1)/reports/placed_timing.rpt
+	$(call kse_placed_def,$(1))
+	$(call kse_placed_report,$(1),func)
+	$(call kse_placed_report,$(1),shift)
+	cat $(KSE_BUILD)/$(1)/reports/placed_func.rpt $(KSE_BUILD)/$(1)/reports/placed_shift.rpt
 
 cts-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) cts
+
+$(call kse_results,$(1))/3_place.odb: $$(kse_inputs_$(1))
+	$(call kse_layout,$(1)) place
+
+$(call kse_results,$(1))/3_place.def: $(call kse_results,$(1))/3_place.odb
+	$(call kse_placed_def,$(1))
 
 $(KSE_BUILD)/$(1)/equiv/in/netlist.v: $(call kse_results,$(1))/3_place.odb
 	mkdir -p $$(@D)
@@ -115,6 +149,32 @@ $(call kse_equiv_rules,$(1))
 endef
 
 $(foreach level,$(KSE_LEVELS),$(eval $(call kse_flow_rules,$(level))))
+
+# Views of a partition
+# They come from the placed database for now, so the clock is ideal in every timing view.
+KSE_VIEW_CORNERS := slow typical fast
+
+# One session a corner: $(1) level, $(2) corner
+define kse_view_rule
+$(call kse_views,$(1))/$(1)_$(2).lib: $(call kse_results,$(1))/3_place.odb $(KSE_ROOT)/constraints/$(1).func.sdc \
+  $(KSE_ROOT)/flow/scripts/write_views.tcl
+	mkdir -p $$(@D)
+	$(call kse_view_env,$(1),$(2)) $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_views.tcl > $$(@D)/$(2).log
+
+endef
+
+# Abstract and views: $(1) level
+define kse_view_rules
+.PHONY: views-$(1)
+views-$(1): $(call kse_views,$(1))/$(1).lef $(foreach corner,$(KSE_VIEW_CORNERS),$(call kse_views,$(1))/$(1)_$(corner).lib)
+
+$(foreach corner,$(KSE_VIEW_CORNERS),$(call kse_view_rule,$(1),$(corner)))
+
+$(call kse_views,$(1))/$(1).lef: $(call kse_views,$(1))/$(1)_slow.lib
+	test -f $$@
+endef
+
+$(foreach level,$(KSE_PARTITIONS),$(eval $(call kse_view_rules,$(level))))
 
 # CI
 # The bank runs through global placement. The checks stop on an unconstrained endpoint, a constraint
@@ -135,3 +195,24 @@ ci-flow: $(kse_inputs_kse_bank)
 	KSE_DB=$(call kse_results,kse_bank)/3_3_place_gp.odb KSE_NETLIST=$(KSE_BUILD)/kse_bank/equiv/in/netlist.v \
 	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/equiv_netlist.tcl > $(KSE_BUILD)/kse_bank/equiv/in/netlist.log
 	$(MAKE) --no-print-directory -f $(KSE_ROOT)/flow/flow.mk -o $(KSE_BUILD)/kse_bank/equiv/in/netlist.v equiv-kse_bank
+
+# Pictures
+# The place and route tool draws none, so OpenROAD reads the placed DEF and the picture is scaled down
+# to its width.
+KSE_OPENROAD ?= openroad
+KSE_PICTURE_WIDTH ?= 800
+
+define kse_picture_rules
+.PHONY: pictures-$(1)
+pictures-$(1): $(call kse_results,$(1))/3_place.def
+	mkdir -p $(KSE_BUILD)/$(1)/pictures
+	KSE_LEFS='$(call kse_lefs,$(1)) $(KSE_VIEW_LEFS_$(1))' KSE_DEF=$$< \
+	  KSE_PICTURE=$(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png KSE_PICTURE_WIDTH=$(KSE_PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen $(KSE_OPENROAD) -no_splash -exit $(KSE_ROOT)/flow/scripts/picture.tcl \
+	  > $(KSE_BUILD)/$(1)/pictures/picture.log 2>&1
+	convert $(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png -resize $(KSE_PICTURE_WIDTH)x \
+	  $(KSE_BUILD)/$(1)/pictures/$(1)_placed.png
+	rm $(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png
+endef
+
+$(foreach level,$(KSE_LEVELS),$(eval $(call kse_picture_rules,$(level))))

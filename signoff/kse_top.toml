@@ -14,23 +14,91 @@ sdc = ["constraints/kse_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/kse_top.shift.sdc"]
 
+# APB crossing
+# A four-phase handshake with held data: each level crosses through a kse_sync, and the words are read only
+# once the synchronized level says they are stable.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "request level, synchronized by u_config.u_request_sync and held until the acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "acknowledge level, synchronized by u_apb.u_acknowledge_sync and held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.distributed"]
+reason = "core reset state, synchronized by u_apb.u_core_state_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "captured at the setup phase and held while the request is high; the core acts on them only after u_config.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_rdata", "u_config.response_error"]
+reason = "held with the acknowledge; the APB side reads them only after u_apb.u_acknowledge_sync"
+
+# Resets
+# s_axis_tready and m_axis_tvalid are ANDed with the reset pin, so that no transfer starts in any cycle of a
+# core reset. Through the two handshakes the pin reaches the intake, tag and result registers, which
+# core_rst_n holds in reset meanwhile; the SDC bounds these paths to one clk period.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_intake.*", "u_tag_tracker.*", "u_result.*"]
+reason = "the reset pin closes both streams at the ports; the registers behind them are in reset while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "reset pins, released through kse_reset_sync in each domain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# Scan ports carry data only while shifting, so in functional mode they keep 100 ps outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and test pins in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Shift: half of the 10 ns cycle on each side of every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "kse_bank"
 lef = "build/kse_bank/views/kse_bank.lef"
 gds = "build/kse_bank/results/asap7/kse_bank/base/6_final.gds"
-lib = { slow = "build/kse_bank/views/kse_bank_slow.lib", fast = "build/kse_bank/views/kse_bank_fast.lib" }
+lib = { slow = "build/kse_bank/views/kse_bank_slow.lib", typical = "build/kse_bank/views/kse_bank_typical.lib", fast = "build/kse_bank/views/kse_bank_fast.lib" }
 
 [[macro]]
 name = "kse_fabric"
 lef = "build/kse_fabric/views/kse_fabric.lef"
 gds = "build/kse_fabric/results/asap7/kse_fabric/base/6_final.gds"
-lib = { slow = "build/kse_fabric/views/kse_fabric_slow.lib", fast = "build/kse_fabric/views/kse_fabric_fast.lib" }
+lib = { slow = "build/kse_fabric/views/kse_fabric_slow.lib", typical = "build/kse_fabric/views/kse_fabric_typical.lib", fast = "build/kse_fabric/views/kse_fabric_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

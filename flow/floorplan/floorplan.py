@@ -31,9 +31,9 @@ BANK_MACRO_AREA_UM2 = SUBBANKS * (
 BANK_UTILIZATION = 0.52
 FABRIC_UTILIZATION = 0.50
 
-# Cells and taps of the first placements, grown by the tree, timing and hold repair up to routing
-BANK_PLACED_AREA_UM2 = 2961.0
-FABRIC_PLACED_AREA_UM2 = 3492.0
+# Cells and taps placed at buffer depth 6, grown by the tree, timing and hold repair up to routing
+BANK_PLACED_AREA_UM2 = 3400.0
+FABRIC_PLACED_AREA_UM2 = 4788.0
 ROUTED_GROWTH = 1.15
 
 # Hold buffers at the macros: 8 x 74 + 4 x 144 data inputs, room for five BUFx2 (0.0729 um2) each
@@ -53,8 +53,13 @@ KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 ASPECT_RATIO = 1.25
 # Half the M3 pitch: the mirrored banks east of the gap then keep their pins on the top's tracks
 MIRROR_SHIFT = 18
-WEST_STRIP_TARGET = 13000
+# West strip: the lanes, intake and APB side at placement, in rows filled to 45% so that repair and hold
+# buffers still fit, beside the rows' halo at the west column
+WEST_LOGIC_AREA_UM2 = 2400.0
+WEST_STRIP_DENSITY = 0.45
+ROW_HALO = 2000
 COLUMN_GAP_LIMIT = 12000
+GAP_DENSITY_PCT = 20
 EAST_CHANNEL_LIMIT = 12000
 WEST_CHANNEL_TARGET = 4000
 
@@ -119,13 +124,13 @@ TOP_GROUP_NORTH = [("m_axis_tvalid",), ("m_axis_tready",), ("m_axis_tdata",), ("
 
 # Port widths of the fixed interface, for the length of each pin group
 PORT_WIDTHS = {
-    "kse_bank": {"scan_in": 4, "scan_out": 4, "cfg_p1": 4, "cfg_p2": 4, "cfg_op": 2, "cfg_addr": 11, "cfg_wdata": 64,
+    "kse_bank": {"scan_in": 5, "scan_out": 5, "cfg_p1": 4, "cfg_p2": 4, "cfg_op": 2, "cfg_addr": 11, "cfg_wdata": 64,
                  "cfg_rdata": 64, "fwd_valid": 4, "fwd_flit": 152, "fwd_credit": 4, "rev_data": 64, "drain_tag": 5,
                  "cmp_valid": 4, "cmp_tag": 20},
-    "kse_fabric": {"scan_in": 6, "scan_out": 6, "cfg_p1": 4, "lane_valid": 16, "lane_flit": 608, "lane_credit": 16,
+    "kse_fabric": {"scan_in": 8, "scan_out": 8, "cfg_p1": 4, "lane_valid": 16, "lane_flit": 608, "lane_credit": 16,
                    "fwd_valid": 16, "fwd_flit": 608, "fwd_credit": 16, "rev_valid": 4, "rev_data": 256,
                    "rev_credit": 4, "score_data": 64},
-    "kse_top": {"scan_in": 30, "scan_out": 30, "s_axis_tdata": 64, "s_axis_tuser": 5, "m_axis_tdata": 64,
+    "kse_top": {"scan_in": 38, "scan_out": 38, "s_axis_tdata": 64, "s_axis_tuser": 5, "m_axis_tdata": 64,
                 "apb_paddr": 12, "apb_pwdata": 32, "apb_prdata": 32},
 }
 
@@ -163,14 +168,20 @@ class Plan:
                   f" = {FABRIC_CELL_AREA_UM2:,.0f} um2")
         self.note(f"fabric core: {FABRIC_CELL_AREA_UM2:,.0f} / {FABRIC_UTILIZATION} = {fabric_core_um2:,.0f} um2")
 
-        # Column width w from W = 1.25 H, W = strip + 2 w + gap, H = 2 banks + fabric + 2 channels
+        # Column width w from W = 1.25 H, W = strip + 2 w + gap, H = 2 banks + fabric + 2 channels,
+        # where the strip holds the west logic over the column's height
         margin_x, margin_y = MARGIN_X / 1000, MARGIN_Y / 1000
 
-        def mismatch(width):
+        def column_height(width):
             core_width = width - 2 * margin_x
-            height = ((2 * bank_core_um2 + fabric_core_um2) / core_width + 6 * margin_y
-                      + 2 * WEST_CHANNEL_TARGET / 1000 + 2 * margin_y)
-            return WEST_STRIP_TARGET / 1000 + 2 * width + COLUMN_GAP_LIMIT / 1000 + margin_x - ASPECT_RATIO * height
+            return (2 * bank_core_um2 + fabric_core_um2) / core_width + 6 * margin_y + 2 * WEST_CHANNEL_TARGET / 1000
+
+        def strip(height):
+            return WEST_LOGIC_AREA_UM2 / (WEST_STRIP_DENSITY * height) + ROW_HALO / 1000 + margin_x
+
+        def mismatch(width):
+            height = column_height(width) + 2 * margin_y
+            return strip(height) + 2 * width + COLUMN_GAP_LIMIT / 1000 + margin_x - ASPECT_RATIO * height
 
         low, high = 50.0, 500.0
         for _ in range(60):
@@ -180,6 +191,10 @@ class Plan:
         self.column_width = round_to(exact * 1000, X_STEP)
         self.note(f"column width: {exact:.2f} um from W = {ASPECT_RATIO} H, on the {um(X_STEP)} um grid"
                   f" {um(self.column_width)} um")
+        height = column_height(exact)
+        self.west_strip = ceil_to(strip(height + 2 * margin_y) * 1000, X_STEP)
+        self.note(f"west strip: {WEST_LOGIC_AREA_UM2:,.0f} / ({WEST_STRIP_DENSITY} x {height:.2f}) + {um(ROW_HALO)}"
+                  f" + {um(MARGIN_X)} on the {um(X_STEP)} um grid = {um(self.west_strip)} um")
 
         width = self.column_width
         core_width = width - 2 * MARGIN_X
@@ -199,7 +214,6 @@ class Plan:
 
     def size_top(self):
         width = self.column_width
-        self.west_strip = round_to(WEST_STRIP_TARGET, X_STEP)
         self.column_gap = floor_to(COLUMN_GAP_LIMIT - MIRROR_SHIFT, X_STEP) + MIRROR_SHIFT
         self.west_channel = floor_to(WEST_CHANNEL_TARGET, Y_STEP)
         self.east_channel = floor_to(EAST_CHANNEL_LIMIT, Y_STEP)
@@ -517,6 +531,19 @@ def write_footprint(plan, level, folder):
             "    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step",
             "  }",
             "}",
+            "",
+        ]
+    if level == "kse_top":
+        west_column_east = plan.west_strip + plan.column_width
+        east_x, bank1_y = plan.partitions["u_bank1"]
+        edge = ROW_HALO + 4 * SITE_WIDTH
+        box = (west_column_east + edge, plan.top_core[1], east_x - edge, bank1_y + plan.bank_size[1])
+        lines += [
+            "# Gap between the columns",
+            "# Global placement starts every cell in the middle of the die, which is this gap, and logic with",
+            "# pins far apart stays there. Holding the gap to repeaters sends it to its pins. The blockage",
+            "# leaves out the rows' end caps, which the legalizer would refuse under it.",
+            f"create_blockage -region {{{' '.join(um(value) for value in box)}}} -max_density {GAP_DENSITY_PCT}",
             "",
         ]
     lines += [PIN_PROCS.replace("@PIN_LENGTH@", um(PIN_LENGTH))]

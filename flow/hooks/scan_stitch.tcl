@@ -115,6 +115,9 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   dict lappend domains [clock_source [$inst findITerm CLK]] $inst
 }
+# Domains go in name order, so that each one's chains always take the same scan ports (in the top, the
+# last port goes to pclk).
+set domains [lsort -stride 2 -index 0 $domains]
 set scan_inputs {}
 set scan_outputs {}
 foreach scan_input [port_bits $block scan_in] scan_output [port_bits $block scan_out] {

@@ -10,7 +10,17 @@ KSE_ROOT ?= $(abspath $(kse_level_dir)../..)
 export SDC_FILE = $(KSE_ROOT)/constraints/kse_top.func.sdc
 export ASAP7_USE_VT = RVT LVT
 
+# Partitions
+# The banks and the fabric are read as their abstracts and timing views, one Liberty file a corner.
+KSE_PARTITIONS = kse_bank kse_fabric
+KSE_MACRO_LEFS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level).lef)
+KSE_SLOW_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_slow.lib)
+KSE_FAST_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_fast.lib)
+
 # Floorplan
 export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
 
 include $(KSE_ROOT)/flow/settings.mk

@@ -1,4 +1,4 @@
-# Setup timing, cells and utilization of a placed level, slow corner, functional mode
+# Setup timing, cells and utilization of a placed level at the slow corner, in one mode
 foreach library $::env(KSE_LIBS) {
   read_liberty $library
 }
@@ -7,10 +7,11 @@ read_sdc $::env(KSE_SDC)
 source $::env(KSE_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
+set mode $::env(KSE_MODE)
 set reports $::env(KSE_OUT)/reports
 file mkdir $reports
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/placed_paths.rpt
-report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 > $reports/placed_endpoints.rpt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/placed_${mode}_paths.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 > $reports/placed_${mode}_endpoints.rpt
 
 # Cells and area
 set block [ord::get_db_block]
@@ -36,12 +37,11 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set units [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 
-set summary [open $reports/placed_timing.rpt w]
+set summary [open $reports/placed_${mode}.rpt w]
+puts $summary "mode $mode"
 puts $summary [format "worst setup slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "total negative slack %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary "cells $cells, of which $flops sequential"
 puts $summary [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / $units}] [expr {$macro_area / $units}] [expr {$core_area / $units}]]
 close $summary
-
-write_def $::env(KSE_OUT)/placed.def
