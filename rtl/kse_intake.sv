@@ -2,7 +2,8 @@
 //
 // Each accepted beat becomes one work unit in the intake register: the beat's bases behind the last 15 bases of the
 // read so far, the read's tag, the beat's k-mer count and a final flag on the read's last beat. A first beat takes
-// a free tag. The unit goes to the next lane in round-robin order with a free pending slot, and a unit without
+// a free tag. Tags are handed out here in order and come back in order one cycle after the read's last result
+// beat, so the tag count sits beside the stream pins. The unit goes to the next lane in round-robin order with a free pending slot, and a unit without
 // k-mers retires in place. Two cycles after a read's last beat is accepted, its k-mer total goes to the tag tracker.
 module kse_intake
   import kse_pkg::*;
@@ -23,8 +24,7 @@ module kse_intake
   input  logic [4:0] beat_bases_minus_one,
 
   // Tags
-  input  logic tag_available_next,
-  input  logic [TAG_WIDTH-1:0] free_tag,
+  input  logic tag_freed,
   output logic tag_allocate,
   output logic read_end,
   output logic [TAG_WIDTH-1:0] read_end_tag,
@@ -44,13 +44,18 @@ module kse_intake
 
   localparam int TAIL_BASES = KMER_BASES - 1;
   localparam int TAIL_WIDTH = 2 * TAIL_BASES;
+  localparam int USE_WIDTH = $clog2(TAGS + 1);
 
   logic in_read;
   logic unit_valid;
   logic unit_first;
   logic accepted;
   logic unit_valid_next;
-  logic in_read_next;
+  logic [TAG_WIDTH-1:0] free_tag;
+  logic [USE_WIDTH-1:0] tags_held;
+  logic [USE_WIDTH-1:0] tags_kept;
+  logic ready_without_beat;
+  logic ready_after_beat;
   logic [TAIL_WIDTH-1:0] tail;
   logic intake_clk;
 
@@ -83,14 +88,34 @@ module kse_intake
       beat_kmers = '0;
   end
 
+  // Tags in order
+  assign tags_kept = tags_held - USE_WIDTH'(tag_freed);
+  assign tag_allocate = beat_accept & first_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_tag <= '0;
+      tags_held <= '0;
+    end else begin
+      if (tag_allocate)
+        free_tag <= free_tag + TAG_WIDTH'(1);
+      tags_held <= tags_kept + USE_WIDTH'(tag_allocate);
+    end
+  end
+
   // Acceptance
-  // beat_ready is registered to keep logic off the s_axis_tready path, so it is computed from the next state
-  // of the intake register, the lanes and the tags. It ignores a unit without k-mers leaving, which costs a cycle
-  // at most.
+  // beat_ready is registered to keep logic off the s_axis_tready path. Its next value is prepared twice from
+  // registered state, with and without a beat taken now, so that s_axis_tvalid and s_axis_tlast only steer the
+  // last mux. It ignores a unit without k-mers leaving, which costs a cycle at most.
   assign unit_leaves = unit_valid & (unit_count == '0 | (|lane_ready));
   assign unit_valid_next = beat_accept | (unit_valid & ~unit_leaves);
-  assign in_read_next = beat_accept ? ~beat_last : in_read;
-  assign tag_allocate = beat_accept & first_beat;
+
+  assign ready_without_beat = run
+                            & (~(unit_valid & ~unit_leaves) | (|lane_ready_next))
+                            & (in_read | (tags_kept != USE_WIDTH'(TAGS)));
+  assign ready_after_beat = run
+                          & (|lane_ready_next)
+                          & (~beat_last | (tags_kept != USE_WIDTH'(first_beat ? TAGS - 1 : TAGS)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,10 +124,11 @@ module kse_intake
       accepted <= 1'b0;
       beat_ready <= 1'b0;
     end else begin
-      in_read <= in_read_next;
+      if (beat_accept)
+        in_read <= ~beat_last;
       unit_valid <= unit_valid_next;
       accepted <= beat_accept;
-      beat_ready <= run & (~unit_valid_next | (|lane_ready_next)) & (in_read_next | tag_available_next);
+      beat_ready <= beat_accept ? ready_after_beat : ready_without_beat;
     end
   end
 
@@ -171,6 +197,8 @@ module kse_intake
 
   // Checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_accept |-> !unit_valid || unit_leaves);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_allocate |-> tags_kept != USE_WIDTH'(TAGS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tags_held <= USE_WIDTH'(TAGS));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(lane_load) && (lane_load & ~lane_ready) == '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unit_valid && unit_count == '0 |-> unit_final && unit_first);
 

@@ -13,9 +13,8 @@ module kse_tag_tracker
   input  logic scan_en,
 
   // Tag allocation
-  output logic tag_available_next,
-  output logic [TAG_WIDTH-1:0] free_tag,
   input  logic tag_allocate,
+  output logic tag_freed,
   output logic [$clog2(TAGS+1)-1:0] tags_in_use,
 
   // Reads from the intake
@@ -49,9 +48,7 @@ module kse_tag_tracker
   localparam int DRAIN_CREDITS = 4;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CREDITS + 1);
 
-  logic tag_available;
-  logic [USE_WIDTH-1:0] tags_in_use_next;
-  logic [TAG_WIDTH-1:0] oldest_tag;
+  logic allocated;
   logic [TAG_WIDTH-1:0] load_tag;
   logic [USE_WIDTH-1:0] reads_ended;
   logic [DRAIN_WIDTH-1:0] drains_outstanding;
@@ -69,25 +66,22 @@ module kse_tag_tracker
   logic head_match;
   logic drain_issue;
 
-  // Allocation in round-robin order
-  assign tag_available = tags_in_use != USE_WIDTH'(TAGS);
-  assign tags_in_use_next = tags_in_use + USE_WIDTH'(tag_allocate) - USE_WIDTH'(result_done);
-  assign tag_available_next = tags_in_use_next != USE_WIDTH'(TAGS);
-
+  // Tags in use
+  // The intake hands tags out in order and keeps its own count. Allocations and frees arrive here through a
+  // register each, so the stream pins and the result pins stay a cycle away from each other, and the count
+  // seen by STATUS lags by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_tag <= '0;
-      oldest_tag <= '0;
+      allocated <= 1'b0;
+      tag_freed <= 1'b0;
       load_tag <= '0;
       tags_in_use <= '0;
     end else begin
-      if (tag_allocate)
-        free_tag <= free_tag + TAG_WIDTH'(1);
-      if (result_done)
-        oldest_tag <= oldest_tag + TAG_WIDTH'(1);
+      allocated <= tag_allocate;
+      tag_freed <= result_done;
       if (result_loaded)
         load_tag <= load_tag + TAG_WIDTH'(1);
-      tags_in_use <= tags_in_use_next;
+      tags_in_use <= tags_in_use + USE_WIDTH'(allocated) - USE_WIDTH'(tag_freed);
     end
   end
 
@@ -190,7 +184,6 @@ module kse_tag_tracker
   assign result_kmers = total_overflow[load_tag] ? '1 : total_kmers[load_tag];
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_allocate |-> tag_available);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_done |-> drains_outstanding != '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_loaded |-> load_tag != head_tag);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reads_ended <= tags_in_use);

@@ -73,9 +73,8 @@ module kse_top
   // Intake and tags
   logic beat_ready;
   logic beat_accept;
-  logic tag_available_next;
-  logic [TAG_WIDTH-1:0] free_tag;
   logic tag_allocate;
+  logic tag_freed;
   logic [USE_WIDTH-1:0] tags_in_use;
   logic read_end;
   logic [TAG_WIDTH-1:0] read_end_tag;
@@ -203,8 +202,7 @@ module kse_top
     .beat_data (s_axis_tdata),
     .beat_last (s_axis_tlast),
     .beat_bases_minus_one (s_axis_tuser),
-    .tag_available_next (tag_available_next),
-    .free_tag (free_tag),
+    .tag_freed (tag_freed),
     .tag_allocate (tag_allocate),
     .read_end (read_end),
     .read_end_tag (read_end_tag),
@@ -245,9 +243,8 @@ module kse_top
     .clk (clk),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
-    .tag_available_next (tag_available_next),
-    .free_tag (free_tag),
     .tag_allocate (tag_allocate),
+    .tag_freed (tag_freed),
     .tags_in_use (tags_in_use),
     .read_end (read_end),
     .read_end_tag (read_end_tag),
