@@ -65,10 +65,13 @@ set_output_delay {*}$bus -max 100 [get_ports {scan_out[37]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[37]}]
 
 # Reset pins
-# rst_n and presetn are asserted at any time. They clear the synchronizers directly, rst_n also closes
-# both streams at the ports and presetn holds apb_pready low, so each pin is bounded to one period of its
-# own clock and has no hold check. The APB output delay counts inside presetn's bound.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n and presetn are asserted at any time and have no hold check. rst_n closes both streams at the ports,
+# which must happen within one period. It also clears the last stage of its synchronizer, which drives every
+# synchronous reset of the core, and those registers take the reset at the first edge it reaches them. The
+# specification holds rst_n low for at least four clk periods, so that path is bounded to four.
+# presetn holds apb_pready low and is bounded to one APB period, with the APB output delay inside it.
+set_max_delay 3636 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -55,7 +55,8 @@ reason = "the reset pin closes both streams at the ports; the registers behind t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "reset pins, released through kse_reset_sync in each domain"
+stages = 3
+reason = "reset pins, released through kse_reset_sync in each domain, whose third stage drives the reset tree"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
