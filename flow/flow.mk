@@ -115,7 +115,7 @@ $(call kse_results,$(1))/1_2_yosys.sdc: $(KSE_ROOT)/constraints/$(1).func.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) final-$(1)
 synth-$(1): $(KSE_BUILD)/$(1)/synth/$(1).v
 
 kse_inputs_$(1) := $(call kse_results,$(1))/1_2_yosys.v $(call kse_results,$(1))/1_2_yosys.sdc \
@@ -133,6 +133,12 @@ place-$(1): $$(kse_inputs_$(1))
 
 cts-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) cts
+
+final-$(1): $$(kse_inputs_$(1))
+	$(call kse_layout,$(1)) finish
+	$(call kse_layout,$(1)) do-gds
+	KSE_DB=$(call kse_results,$(1))/6_final.odb KSE_DEF=$(call kse_results,$(1))/6_final.def \
+	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_def.tcl > $(KSE_BUILD)/$(1)/final_def.log
 
 $(call kse_results,$(1))/3_place.odb: $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) place

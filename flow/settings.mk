@@ -49,6 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(KSE_ROOT)/flow/hooks/scan_stitch.tcl
 # Port budgets count from the tree's mean arrival, so timing repair waits until the SDC has been
 # read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(KSE_ROOT)/flow/hooks/post_cts.tcl
+export POST_CTS_TCL ?= $(KSE_ROOT)/flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(KSE_ROOT)/flow/hooks/route_timing.tcl
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(KSE_ROOT)/flow/hooks/final_timing.tcl

@@ -21,6 +21,10 @@ BUCKET_RAM = "fakeram_256x64"
 BUCKET_RAM_SIZE = (16720, 42000)
 COUNTER_RAM = "fakeregfile_128x64"
 COUNTER_RAM_SIZE = (8360, 33600)
+# The bucket RAM's lowest pin sits 48 nm above its edge, so a RAM stacked right on another breaks M4 spacing
+RAM_STACK_GAP = 288
+# Space between a counter RAM and the next slice's bucket RAMs, for the router's access to both
+COUNTER_GAP = 432
 SUBBANKS = 4
 BUCKET_RAMS_PER_SUBBANK = 2
 SUBBANK_NAME = r"subbank\D*(\d)"
@@ -275,18 +279,18 @@ class Plan:
         ram_width, ram_height = BUCKET_RAM_SIZE
         counter_width, counter_height = COUNTER_RAM_SIZE
         top_ram_y = floor_to(top - ram_height, 48)
-        self.channel_width = slice_width - ram_width - counter_width
+        self.channel_width = slice_width - ram_width - counter_width - COUNTER_GAP
         self.macro_slots = []
         for subbank in range(SUBBANKS):
             x = left + subbank * slice_width
             self.macro_slots.append((BUCKET_RAM, subbank, 0, x, top_ram_y, "MY"))
-            self.macro_slots.append((BUCKET_RAM, subbank, 1, x, top_ram_y - ram_height, "MY"))
-            counter_x = floor_to(x + slice_width - counter_width, SITE_WIDTH)
+            self.macro_slots.append((BUCKET_RAM, subbank, 1, x, top_ram_y - ram_height - RAM_STACK_GAP, "MY"))
+            counter_x = floor_to(x + slice_width - counter_width - COUNTER_GAP, SITE_WIDTH)
             counter_y = floor_to(top_ram_y - counter_height // 2, 48)
             self.macro_slots.append((COUNTER_RAM, subbank, 0, counter_x, counter_y, "R0"))
-        logic_depth = top_ram_y - ram_height - bottom
+        logic_depth = top_ram_y - ram_height - RAM_STACK_GAP - bottom
         self.note(f"sub-bank slice: {um(right - left)} / 4 = {um(slice_width)} um, channel {um(slice_width)} -"
-                  f" {um(ram_width)} - {um(counter_width)} = {um(self.channel_width)} um,"
+                  f" {um(ram_width)} - {um(counter_width)} - {um(COUNTER_GAP)} = {um(self.channel_width)} um,"
                   f" {um(logic_depth)} um of rows below the macros")
 
     def plan_pins(self):

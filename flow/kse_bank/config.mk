@@ -24,4 +24,9 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Clock tree
+# The memories join the register tree on leaf cells of their own instead of a macro tree.
+export PRE_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_post.tcl
+
 include $(KSE_ROOT)/flow/settings.mk
