@@ -10,7 +10,7 @@ KSE_PNR = $(KSE_PNR_EXE) -exit -no_splash -threads $(KSE_THREADS)
 
 # Synthesis of one level: $(1) level
 define kse_synth_rules
-$(KSE_BUILD)/$(1)/synth/$(1).v: $(KSE_RTL_$(1)) $(KSE_ROOT)/constraints/$(1).func.sdc $(KSE_ROOT)/tools/synth.tcl
+$(KSE_BUILD)/$(1)/synth/$(1).v: $(KSE_BUILD)/$(1)/rtl.sha $(KSE_ROOT)/constraints/$(1).func.sdc $(KSE_ROOT)/tools/synth.tcl
 	mkdir -p $$(@D)
 	KSE_TOP=$(1) \
 	KSE_SYNTH_DIR=$$(@D) \
@@ -35,7 +35,7 @@ endef
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
 # resolved build folder with its inputs one folder below.
 define kse_equiv_rules
-$(KSE_BUILD)/$(1)/equiv/in/reference.v: $(KSE_RTL_$(1))
+$(KSE_BUILD)/$(1)/equiv/in/reference.v: $(KSE_BUILD)/$(1)/rtl.sha
 	mkdir -p $$(@D)
 	$(KSE_SYNTH_EXE) ref --top $(1) \
 	  $(foreach library,$(call kse_slow_libs,$(1)) $(KSE_MACRO_LIBS_$(1)),--lib $(library)) \
