@@ -11,11 +11,20 @@ KSE_LIB_DIR := $(KSE_PLATFORM)/lib/NLDM
 KSE_LEF_DIR := $(KSE_PLATFORM)/lef
 
 # RTL
-# Every level reads the whole RTL and builds from its own top.
-KSE_RTL := $(KSE_ROOT)/rtl/kse_pkg.sv $(filter-out %/kse_pkg.sv,$(sort $(wildcard $(KSE_ROOT)/rtl/*.sv)))
-KSE_RTL_kse_bank ?= $(KSE_RTL)
-KSE_RTL_kse_fabric ?= $(KSE_RTL)
-KSE_RTL_kse_top ?= $(KSE_RTL)
+# Each level reads the files that its design description lists.
+kse_design_files = $(addprefix $(KSE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(KSE_ROOT)/designs/$(1).json))
+KSE_RTL_kse_bank ?= $(call kse_design_files,kse_bank)
+KSE_RTL_kse_fabric ?= $(call kse_design_files,kse_fabric)
+KSE_RTL_kse_top ?= $(call kse_design_files,kse_top)
+
+# Content stamps
+# A stage restarts when the content of its inputs changes, not their dates. Each stamp is rewritten only
+# when the digest of what it covers differs, so the stages behind it see the old date otherwise.
+.PHONY: kse_always
+$(KSE_BUILD)/%/rtl.sha: kse_always
+	mkdir -p $(@D)
+	cat $(KSE_RTL_$*) | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 KSE_BLACKBOXES_kse_top := kse_fabric kse_bank
 
@@ -103,9 +112,14 @@ kse_placed_report = $(call kse_report_env,$(1),$(2)) KSE_MODE=$(2) \
 
 define kse_flow_rules
 $(KSE_BUILD)/$(1)/floorplan/floorplan.json: $(KSE_ROOT)/flow/floorplan/floorplan.py
-	mkdir -p $$(@D)
-	python3 $$< --level $(1) --out $$(@D) > $(KSE_BUILD)/$(1)/floorplan.log
-	rm -f $(call kse_results,$(1))/2_1_floorplan.odb
+	rm -rf $(KSE_BUILD)/$(1)/floorplan.new
+	mkdir -p $(KSE_BUILD)/$(1)/floorplan.new
+	python3 $$< --level $(1) --out $(KSE_BUILD)/$(1)/floorplan.new > $(KSE_BUILD)/$(1)/floorplan.log
+	if diff -rq $(KSE_BUILD)/$(1)/floorplan.new $$(@D) > /dev/null 2>&1; then \
+	  rm -rf $(KSE_BUILD)/$(1)/floorplan.new; \
+	else \
+	  rm -rf $$(@D) && mv $(KSE_BUILD)/$(1)/floorplan.new $$(@D) && rm -f $(call kse_results,$(1))/2_1_floorplan.odb; \
+	fi
 
 $(call kse_results,$(1))/1_2_yosys.v: $(KSE_BUILD)/$(1)/synth/$(1).v
 	mkdir -p $$(@D)
