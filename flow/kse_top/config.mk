@@ -20,7 +20,12 @@ KSE_FAST_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$
 # Floorplan
 export MAX_ROUTING_LAYER = M7
 
+# Wire values
+# Every stage prices the top's signal wires as M6 and M7, the layers left to it over the partitions.
+export LAYER_PARASITICS_FILE = $(KSE_ROOT)/flow/scripts/top_wire_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/legalize.tcl
 
 include $(KSE_ROOT)/flow/settings.mk

@@ -4,7 +4,11 @@ foreach library $::env(KSE_LIBS) {
 }
 read_db $::env(KSE_DB)
 read_sdc $::env(KSE_SDC)
-source $::env(KSE_PLATFORM)/setRC.tcl
+if {$::env(KSE_LEVEL) eq "kse_top"} {
+  source [file join [file dirname [info script]] top_wire_rc.tcl]
+} else {
+  source $::env(KSE_PLATFORM)/setRC.tcl
+}
 estimate_parasitics -placement
 
 set mode $::env(KSE_MODE)
