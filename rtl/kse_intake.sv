@@ -2,7 +2,7 @@
 //
 // Each accepted beat becomes one work unit in the intake register: the beat's bases behind the last 15 bases of the
 // read so far, the read's tag, the beat's k-mer count and a final flag on the read's last beat. A first beat takes
-// a free tag. Tags are handed out here in order and come back in order one cycle after the read's last result
+// a free tag. Tags are handed out here in order and come back in order two cycles after the read's last result
 // beat, so the tag count sits beside the stream pins. The unit goes to the next lane in round-robin order with a free pending slot, and a unit without
 // k-mers retires in place. Two cycles after a read's last beat is accepted, its k-mer total goes to the tag tracker.
 module kse_intake
@@ -54,6 +54,7 @@ module kse_intake
   logic [TAG_WIDTH-1:0] free_tag;
   logic [USE_WIDTH-1:0] tags_held;
   logic [USE_WIDTH-1:0] tags_kept;
+  logic tag_returned;
   logic ready_without_beat;
   logic ready_after_beat;
   logic [TAIL_WIDTH-1:0] tail;
@@ -89,14 +90,18 @@ module kse_intake
   end
 
   // Tags in order
-  assign tags_kept = tags_held - USE_WIDTH'(tag_freed);
+  // A freed tag comes from the tracker beside the result pins and is registered again here, on the far side of
+  // the die, before it counts.
+  assign tags_kept = tags_held - USE_WIDTH'(tag_returned);
   assign tag_allocate = beat_accept & first_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_tag <= '0;
       tags_held <= '0;
+      tag_returned <= 1'b0;
     end else begin
+      tag_returned <= tag_freed;
       if (tag_allocate)
         free_tag <= free_tag + TAG_WIDTH'(1);
       tags_held <= tags_kept + USE_WIDTH'(tag_allocate);
