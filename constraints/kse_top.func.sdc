@@ -64,6 +64,11 @@ set_input_delay {*}$bus -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$bus -max 100 [get_ports {scan_out[37]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[37]}]
 
+# With scan_en held at 0 the chains do not shift, and a tester reads scan_out only in the shift mode, which
+# times every chain end at 10 ns. The long wires from the north-west bank's chain ends to the west edge are
+# therefore not held to a core period here.
+set_false_path -setup -to $core_scan_out
+
 # Reset pins
 # rst_n and presetn are asserted at any time and have no hold check. rst_n closes both streams at the ports,
 # which must happen within one period. It also clears the last stage of its synchronizer, which drives every

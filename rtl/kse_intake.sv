@@ -54,6 +54,7 @@ module kse_intake
   logic [TAG_WIDTH-1:0] free_tag;
   logic [USE_WIDTH-1:0] tags_held;
   logic [USE_WIDTH-1:0] tags_kept;
+  logic [USE_WIDTH-1:0] tags_taken;
   logic tag_returned;
   logic ready_without_beat;
   logic ready_after_beat;
@@ -93,6 +94,7 @@ module kse_intake
   // A freed tag comes from the tracker beside the result pins and is registered again here, on the far side of
   // the die, before it counts.
   assign tags_kept = tags_held - USE_WIDTH'(tag_returned);
+  assign tags_taken = tags_kept + USE_WIDTH'(1);
   assign tag_allocate = beat_accept & first_beat;
 
   always_ff @(posedge clk) begin
@@ -104,7 +106,7 @@ module kse_intake
       tag_returned <= tag_freed;
       if (tag_allocate)
         free_tag <= free_tag + TAG_WIDTH'(1);
-      tags_held <= tags_kept + USE_WIDTH'(tag_allocate);
+      tags_held <= tag_allocate ? tags_taken : tags_kept;
     end
   end
 
