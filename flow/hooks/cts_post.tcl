@@ -97,4 +97,17 @@ dict for {name pin_names} $pins_by_macro {
 }
 global_connect
 
+# Port buffers
+# Each port keeps the buffer that placement put on it. Left free, hold repair put its buffers ahead of it at the
+# pin, and setup repair at global route then removed both and hung gates and flops on the port itself.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} continue
+  if {[string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 source $::env(KSE_ROOT)/flow/hooks/post_cts.tcl

@@ -29,4 +29,7 @@ export PLACE_DENSITY = 0.55
 export PRE_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_post.tcl
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(KSE_ROOT)/flow/hooks/route_ports.tcl
+
 include $(KSE_ROOT)/flow/settings.mk
