@@ -61,7 +61,7 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=hotspot"
     ],
     "instance": "dut.u_fabric",
     "timescale": "1ns/1ps"

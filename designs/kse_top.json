@@ -72,7 +72,7 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=hotspot"
     ],
     "timescale": "1ns/1ps"
   },

@@ -50,6 +50,8 @@ package kse_reference;
     bit complete;
     longint accepted_cycle;
     longint result_cycle;
+    longint result_end_cycle;
+    int last_beat_delay;
 
     function int length();
       return bases.size();

@@ -225,6 +225,7 @@ module kse_tb;
       fail($sformatf("read %0d beat %0d: m_axis_tlast %b", item.number, result_beat, m_axis_tlast));
 
     if (result_beat == 3) begin
+      item.result_end_cycle = cycle;
       void'(pending.pop_front());
       reads_completed++;
       result_beat = 0;
@@ -302,7 +303,11 @@ module kse_tb;
         current_read = send_queue.pop_front();
         beat_index = 0;
       end
-      if (current_read != null && traffic.chance(valid_percent)) begin
+      if (current_read != null && beat_index > 0 && 32 * (beat_index + 1) >= current_read.length()
+          && current_read.last_beat_delay > 0) begin
+        current_read.last_beat_delay--;
+        s_axis_tvalid <= 1'b0;
+      end else if (current_read != null && traffic.chance(valid_percent)) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= beat_data(current_read, beat_index);
         s_axis_tuser <= 5'(beat_bases(current_read, beat_index) - 1);
@@ -595,6 +600,7 @@ module kse_tb;
   function automatic void submit(read_item item);
     read_item copy = new();
     copy.bases = item.bases;
+    copy.last_beat_delay = item.last_beat_delay;
     copy.number = reads_submitted++;
     copy.complete = 1'b0;
     send_queue.push_back(copy);
@@ -667,6 +673,20 @@ module kse_tb;
       submit(target_read(lengths[i]));
       wait_results();
       submit(random_read(lengths[i]));
+      wait_results();
+    end
+
+    // The last beat held back 50 cycles, so the first beat's k-mers are all counted while the read is open.
+    // Its last k-mer hits, and 33 reads use every tag.
+    for (int i = 0; i < 33; i++) begin
+      read_item item;
+      int tries = 0;
+      do begin
+        item = target_read(33);
+        tries++;
+      end while (model.lookup(item.kmer(17)) == 0 && tries < 20);
+      item.last_beat_delay = 50;
+      submit(item);
       wait_results();
     end
 
@@ -779,26 +799,39 @@ module kse_tb;
     test_saturation();
   endtask
 
-  // A 64-base period repeated past 65,535 k-mers saturates the count and the class sum
+  // With P1 = 15 and P2[0] = 0, fifteen G bases and then A send every k-mer to bank 0, the first fifteen to
+  // sub-bank 2 and the rest to sub-bank 0. Its counter saturates and the bank's sum goes past 65,535. The
+  // 64-base period at the end then adds hits in the other banks to the fabric's saturated sum. The all-A k-mer
+  // holds class 6 from the hazard reads, so the others take class 6 too.
   task automatic test_saturation();
     read_item period = random_read(64);
     read_item item = new();
 
-    for (int i = 0; i < 65600; i++)
-      item.bases.push_back(period.bases[i % 64]);
-
     set_run(1'b0);
     wait_idle();
-    for (int start = 0; start < 64; start++)
-      void'(model.insert(item.kmer(start), 9));
+    model.p1 = 4'd15;
+    model.p2 = '{4'd0, 4'd3, 4'd7, 4'd11};
+    set_positions();
+
+    repeat (15)
+      item.bases.push_back(2'd2);
+    repeat (65560)
+      item.bases.push_back(2'd0);
+    for (int i = 0; i < 256; i++)
+      item.bases.push_back(period.bases[i % 64]);
+    for (int start = 0; start < 15; start++)
+      void'(model.insert(item.kmer(start), 6));
+    for (int start = 65560; start + 16 <= item.length(); start++)
+      void'(model.insert(item.kmer(start), 6));
+    void'(model.insert(item.kmer(15), 6));
     load_tables();
     set_run(1'b1);
 
     ready_percent = 100;
     submit(item);
     item = last_submitted;
-    wait_results(60000);
-    if (item.expected[15:0] != 16'hffff || item.expected[16*9 +: 16] != 16'hffff)
+    wait_results(70000);
+    if (item.expected[15:0] != 16'hffff || item.expected[16*6 +: 16] != 16'hffff)
       fail("saturation read does not reach 65535 in the reference model");
   endtask
 
@@ -857,6 +890,45 @@ module kse_tb;
       submit(second);
       submit(random_read(150));
     end
+    wait_results();
+
+    test_word_reuse();
+  endtask
+
+  // Every counter word of every tag in every sub-bank is hit, with results held until all 32 tags are in use,
+  // so the oldest read drains while the newest still counts. Then every tag is used again with misses only. A
+  // touched bit that a drain left set would bring back the old count, and one that it cleared for another tag
+  // would lose the newest read's count.
+  task automatic test_word_reuse();
+    read_item probes[16][4];
+    read_item item;
+
+    ready_percent = 100;
+    set_run(1'b0);
+    wait_idle();
+    foreach (probes[unit, word]) begin
+      probes[unit][word] = unit_read(unit / 4, unit % 4);
+      void'(model.insert(probes[unit][word].kmer(0), word == 0 ? 1 + rng.below(3) : 4 * word + rng.below(4)));
+    end
+    load_tables();
+    set_run(1'b1);
+
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b0;
+    repeat (TAGS) begin
+      item = new();
+      foreach (probes[unit, word])
+        item.bases = {item.bases, probes[unit][word].bases};
+      submit(item);
+    end
+    wait_in_flight(TAGS);
+    while (current_read != null)
+      @(posedge clk);
+    wait_cycles(200);
+    ready_forced = 1'b0;
+    wait_results();
+    repeat (TAGS + 8)
+      submit(random_read(rng.pick(16, 40)));
     wait_results();
   endtask
 
@@ -1034,6 +1106,79 @@ module kse_tb;
     status(value);
     if (value[13:8] != 0)
       fail($sformatf("tags in use after traffic: STATUS %08h", value));
+
+    test_resets_in_stream();
+    test_short_core_resets();
+  endtask
+
+  // Core resets while sixteen lanes each stream a one-beat read of its own tag, each followed by a one-k-mer
+  // read on every tag. A completion count that kept a value through the reset would hold its tag's next read
+  // forever. The resets fall on the first or the second sixteen reads of a burst, so both halves of the tags
+  // are caught with completions in flight.
+  task automatic test_resets_in_stream();
+    ready_forced = 1'b0;
+    ready_percent = 100;
+    valid_percent = 100;
+    for (int round = 0; round < 10; round++) begin
+      int first = first_beats_accepted;
+      repeat (TAGS)
+        submit(mixed_read(85, 32));
+      wait_accepted(first + 16);
+      wait_cycles(round % 2 == 0 ? 8 + rng.below(8) : 26 + rng.below(8));
+      @(posedge clk);
+      #0.3 rst_n = 1'b0;
+      forget_reads();
+      send_queue.delete();
+      wait_cycles(3);
+      release_core_reset();
+      repeat (4)
+        @(posedge pclk);
+      set_run(1'b1);
+      repeat (TAGS + 2)
+        submit(mixed_read(85, 16));
+      wait_results(3000);
+    end
+  endtask
+
+  // Short core resets
+  task automatic test_short_core_resets();
+    // A pulse between two clock edges still resets the core, because the synchronizer holds it for two edges
+    write_register(TABLE_DATA_LO, 32'h1357_2468, "data before a short reset");
+    expect_register(CTRL, 32'd1, 32'h1, "CTRL before a short reset");
+    @(posedge clk);
+    #0.2 rst_n = 1'b0;
+    forget_reads();
+    #0.4 rst_n = 1'b1;
+    repeat (4)
+      @(posedge pclk);
+    expect_register(CTRL, 32'd0, 32'h1, "CTRL after a reset pulse between clock edges");
+    expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO after a reset pulse between clock edges");
+
+    // A 5 ns reset that ends 1 ns before a pclk edge and holds no pclk edge. The core is still in reset at
+    // that edge, so the APB side must not yet take it as running.
+    @(posedge pclk);
+    #4 rst_n = 1'b0;
+    #5 rst_n = 1'b1;
+    @(posedge pclk);
+    first_write_after_reset(TABLE_DATA_LO, 32'h2468_ace0, 32'hffff_ffff);
+
+    // In test mode the reset pin acts on the core directly
+    test_mode = 1'b1;
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    forget_reads();
+    wait_cycles(4);
+    release_core_reset();
+    repeat (3)
+      @(posedge pclk);
+    expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO after a reset in test mode");
+    random_positions();
+    set_positions();
+    set_run(1'b1);
+    repeat (10)
+      submit(mixed_read(85, rng.pick(16, 150)));
+    wait_results();
+    test_mode = 1'b0;
   endtask
 
   // APB reset alone, during an access and during stream traffic
@@ -1157,6 +1302,28 @@ module kse_tb;
     expect_register(TABLE_DATA_LO, 32'd0, 32'hffff_ffff, "TABLE_DATA_LO reset");
     expect_register(TABLE_DATA_HI, 32'd0, 32'hffff_ffff, "TABLE_DATA_HI reset");
     expect_register(TABLE_CMD, 32'd0, 32'hffff_ffff, "TABLE_CMD reads 0");
+
+    // Back-to-back accesses, with psel held high from one access into the next
+    begin
+      bit [31:0] unused;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [31:0] position;
+      bit error_low;
+      bit error_high;
+      bit error_position;
+      apb_transfer(1'b1, TABLE_DATA_LO, 32'h0bad_cafe, unused, error_low);
+      apb_transfer(1'b1, TABLE_DATA_HI, 32'hfeed_0001, unused, error_high, 1'b1);
+      apb_transfer(1'b0, TABLE_DATA_LO, 32'd0, low, error_low, 1'b1);
+      apb_transfer(1'b0, TABLE_DATA_HI, 32'd0, high, error_high, 1'b1);
+      apb_transfer(1'b0, POSITION, 32'd0, position, error_position, 1'b1);
+      if (error_low || error_high || error_position || low != 32'h0bad_cafe || high != 32'hfeed_0001
+          || (position & POSITION_MASK) != POSITION_RESET)
+        fail($sformatf("back-to-back accesses read %08h %08h %08h (pslverr %b%b%b)", low, high, position,
+                       error_low, error_high, error_position));
+      write_register(TABLE_DATA_LO, 32'd0, "data");
+      write_register(TABLE_DATA_HI, 32'd0, "data");
+    end
 
     // Clear and refusals while busy
     write_register(TABLE_CMD, table_command(OP_CLEAR, 0), "table clear");
@@ -1290,32 +1457,297 @@ module kse_tb;
     repeat (12)
       submit(target_read(rng.pick(16, 60)));
     wait_results();
+
+    test_positions();
+    test_ways();
   endtask
 
-  // Intake to first result beat for single k-mers on an idle engine
+  // The k-mer of a bank and sub-bank whose other 14 bases are the key, lowest position first
+  function automatic bit [31:0] kmer_of(int bank, int subbank, bit [27:0] key);
+    bit [31:0] kmer;
+    int kept = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (i == int'(model.p1)) begin
+        kmer[2*i +: 2] = 2'(bank);
+      end else if (i == int'(model.p2[bank])) begin
+        kmer[2*i +: 2] = 2'(subbank);
+      end else begin
+        kmer[2*i +: 2] = key[2*kept +: 2];
+        kept++;
+      end
+    end
+    return kmer;
+  endfunction
+
+  function automatic bit [27:0] key_of(bit [7:0] bucket, bit [19:0] remainder);
+    bit [7:0] hash = remainder[7:0] ^ remainder[15:8] ^ {remainder[19:16], remainder[19:16]};
+    return {remainder, bucket ^ hash};
+  endfunction
+
+  function automatic read_item kmer_read(bit [31:0] kmer);
+    read_item item = new();
+    for (int i = 0; i < 16; i++)
+      item.bases.push_back(kmer[2*i +: 2]);
+    return item;
+  endfunction
+
+  // Buckets that ordinary loads seldom make. In each sub-bank one bucket has all four ways full, and is also
+  // looked up with a fifth remainder that it does not hold. Another has ways 0 to 2 empty and a remainder of
+  // zero in way 3, which an empty way must not match.
+  task automatic test_ways();
+    read_item reads[$];
+
+    set_run(1'b0);
+    wait_idle();
+    clear_tables();
+    random_positions();
+    set_positions();
+    for (int unit = 0; unit < 16; unit++) begin
+      int bank = unit / 4;
+      int subbank = unit % 4;
+      bit [7:0] full = 8'(rng.below(256));
+      bit [7:0] sparse = full + 8'd1;
+      bit [19:0] remainders[5];
+      bit [31:0] ways[4];
+
+      foreach (remainders[w]) begin
+        remainders[w] = 20'(rng.next());
+        for (int v = 0; v < w; v++)
+          if (remainders[v] == remainders[w] || remainders[w] == 0)
+            remainders[w] = remainders[w] + 20'(w + 1);
+      end
+      foreach (ways[w])
+        ways[w] = {8'd0, 4'(1 + (unit + 3 * w) % 15), remainders[w]};
+      model.set_word(engine_model::word_index(2'(bank), 2'(subbank), 1'b0, full), {ways[1], ways[0]});
+      model.set_word(engine_model::word_index(2'(bank), 2'(subbank), 1'b1, full), {ways[3], ways[2]});
+      model.set_word(engine_model::word_index(2'(bank), 2'(subbank), 1'b1, sparse), {8'd0, 4'(1 + unit % 15), 20'd0, 32'd0});
+
+      foreach (remainders[w])
+        reads.push_back(kmer_read(kmer_of(bank, subbank, key_of(full, remainders[w]))));
+      reads.push_back(kmer_read(kmer_of(bank, subbank, key_of(sparse, 20'd0))));
+    end
+    load_tables();
+
+    set_run(1'b1);
+    foreach (reads[i])
+      submit(reads[i]);
+    wait_results();
+  endtask
+
+  // P1 takes every position, and bank b's P2 sits 4b+1 positions above it, so every base is the low and the
+  // high removed base of every bank once. Each round sends one hit to every sub-bank.
+  task automatic test_positions();
+    read_item probes[16][16];
+    bit [3:0] positions[16][4];
+
+    set_run(1'b0);
+    wait_idle();
+    clear_tables();
+    for (int round = 0; round < 16; round++) begin
+      model.p1 = 4'(round);
+      foreach (model.p2[b]) begin
+        model.p2[b] = 4'(round + 4 * b + 1);
+        positions[round][b] = model.p2[b];
+      end
+      foreach (probes[round][unit]) begin
+        probes[round][unit] = unit_read(unit / 4, unit % 4);
+        void'(model.insert(probes[round][unit].kmer(0), 1 + (round + unit) % 15));
+      end
+    end
+    load_tables();
+
+    for (int round = 0; round < 16; round++) begin
+      model.p1 = 4'(round);
+      model.p2 = positions[round];
+      set_positions();
+      set_run(1'b1);
+      foreach (probes[round][unit])
+        submit(probes[round][unit]);
+      wait_results();
+      set_run(1'b0);
+      wait_idle();
+    end
+  endtask
+
+  // A 16-base read whose only k-mer goes to the given bank and sub-bank
+  function automatic read_item unit_read(int bank, int subbank);
+    read_item item = random_read(16);
+    item.bases[model.p1] = base_t'(bank);
+    item.bases[model.p2[bank]] = base_t'(subbank);
+    return item;
+  endfunction
+
+  // Single k-mers on an idle engine, where every lane, router and sub-bank gives the same time to the result
   task automatic test_latency();
+    read_item probes[16];
     read_item item;
+    read_item burst[3];
+    int reference[2] = '{-1, -1};
     int worst = 0;
     int best = 1 << 30;
     int latency;
 
     watchdog_cycles = 100000;
-    start_with_targets(4, 80);
+    power_on_reset();
+    clear_tables();
+    random_positions();
+    set_positions();
+    foreach (probes[unit]) begin
+      probes[unit] = unit_read(unit / 4, unit % 4);
+      void'(model.insert(probes[unit].kmer(0), 1 + rng.below(15)));
+    end
+    for (int base = 0; base < 4; base++)
+      void'(model.insert(uniform_read(16, base_t'(base)).kmer(0), 12 + base));
+    load_tables();
+    set_run(1'b1);
     ready_forced = 1'b1;
     ready_forced_value = 1'b1;
 
-    for (int i = 0; i < 40; i++) begin
-      submit(i % 4 == 3 ? random_read(16) : target_read(16));
+    // Read n takes lane n % 16, so the first 256 pair every lane with every sub-bank. The random gap moves
+    // the routers' priority diagonals, which rotate while idle.
+    for (int n = 0; n < 544; n++) begin
+      bit hit;
+      int total;
+      submit(n < 512 ? probes[(n / 16) % 16] : random_read(16));
       item = last_submitted;
       wait_results();
       latency = int'(item.result_cycle - item.accepted_cycle);
       worst = latency > worst ? latency : worst;
       best = latency < best ? latency : best;
-      wait_cycles(20);
+      hit = item.expected[255:16] != 0;
+      total = int'(item.result_end_cycle - item.accepted_cycle);
+      if (reference[hit] < 0)
+        reference[hit] = total;
+      else if (total != reference[hit])
+        fail($sformatf("read %0d (hit %b): %0d cycles from intake to the last result beat, earlier ones took %0d",
+                       n, hit, total, reference[hit]));
+      wait_cycles(6 + rng.below(4));
     end
-
     note($sformatf("intake to first result beat: %0d to %0d cycles", best, worst));
     $display("FIGURE latency_to_result_cycles %0d", worst);
+
+    // Back-to-back one-beat reads take separate lanes, and these meet no contention, so their results follow
+    // each other at the port's rate
+    for (int group = 0; group < 16; group++) begin
+      for (int i = 0; i < 3; i++) begin
+        submit(uniform_read(32, base_t'((group + i) % 4)));
+        burst[i] = last_submitted;
+      end
+      wait_results();
+      for (int i = 1; i < 3; i++)
+        if (burst[i].result_end_cycle - burst[i-1].result_end_cycle > 6)
+          fail($sformatf("read %0d ended %0d cycles after read %0d, which was taken one cycle before it",
+                         burst[i].number, burst[i].result_end_cycle - burst[i-1].result_end_cycle, burst[i-1].number));
+      wait_cycles(10);
+    end
+  endtask
+
+  // A read alternating two bases
+  function automatic read_item periodic_read(int length, base_t first, base_t second);
+    read_item item = new();
+    for (int i = 0; i < length; i++)
+      item.bases.push_back(i % 2 == 0 ? first : second);
+    return item;
+  endfunction
+
+  // Low-complexity reads, whose k-mers all go to one or two sub-banks
+  task automatic test_hotspot();
+    read_item burst[$];
+    read_item probe;
+    read_item probes[16];
+    read_item pairs[16][3];
+
+    watchdog_cycles = 200000;
+    power_on_reset();
+    clear_tables();
+
+    // With P1 even and every P2 odd, bases b and s in turn send k-mers to sub-bank s of bank b and to
+    // sub-bank b of bank s
+    model.p1 = 4'(2 * rng.below(8));
+    foreach (model.p2[b])
+      model.p2[b] = 4'(2 * rng.below(8) + 1);
+    set_positions();
+    for (int bank = 0; bank < 4; bank++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        void'(model.insert(periodic_read(16, base_t'(bank), base_t'(subbank)).kmer(0), 1 + rng.below(15)));
+    // Pair k of a sub-bank s puts a hit of word 3 - k in sub-bank s + k, so each sub-bank gets one in words 0
+    // to 2 across the three others
+    foreach (probes[unit]) begin
+      probes[unit] = unit_read(unit / 4, unit % 4);
+      void'(model.insert(probes[unit].kmer(0), 1 + rng.below(3)));
+      for (int k = 1; k < 4; k++) begin
+        read_item side = unit_read(unit / 4, (unit + k) % 4);
+        void'(model.insert(side.kmer(0), 4 * (3 - k) + 1 + rng.below(3)));
+        pairs[unit][k-1] = new();
+        pairs[unit][k-1].bases = {probes[unit].bases, side.bases};
+      end
+    end
+    make_targets(2, 120);
+    load_tables();
+    set_run(1'b1);
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b1;
+
+    // Bursts of reads alternating A with base s, and all-A reads for s = 0, in every lane. Sub-bank s of bank 0
+    // takes a k-mer a cycle, and each stage-one credit to bank 0 returns every fourth cycle. The active units
+    // of the sixteen lanes hold 512 bases, here two reads, which share the hot sub-banks fairly. Each pair is
+    // therefore done once the bases up to it have been counted at one k-mer a cycle in each hot sub-bank, two
+    // for s > 0, while a starved lane would hold its read back until the whole burst is done.
+    for (int subbank = 0; subbank < 4; subbank++) begin
+      longint bases = 0;
+      longint start = cycle;
+      burst.delete();
+      repeat (8) begin
+        submit(periodic_read(256, 2'd0, base_t'(subbank)));
+        burst.push_back(last_submitted);
+      end
+      wait_results();
+      foreach (burst[i]) begin
+        longint limit = 512 * (i / 2 + 1) / (subbank == 0 ? 1 : 2) + 128;
+        bases += burst[i].length();
+        if (burst[i].result_end_cycle - start > limit)
+          fail($sformatf("hot-spot read %0d ended %0d cycles after its burst began, %0d bases ahead of it",
+                         burst[i].number, burst[i].result_end_cycle - start, bases));
+      end
+    end
+
+    // A drain waits at most four cycles for a read cycle in a sub-bank that a later read hits every cycle, and
+    // then four edges more for the bubble, so the probe ends within a few cycles of its idle time. The pair
+    // reads behind it also hit another sub-bank of the bank, which queues a counted beat there ahead of zero
+    // beats while the bank join waits for the hot sub-bank.
+    for (int unit = 0; unit < 16; unit++) begin
+      int bank = unit / 4;
+      int subbank = unit % 4;
+      longint idle;
+      submit(probes[unit]);
+      probe = last_submitted;
+      wait_results();
+      idle = probe.result_end_cycle - probe.accepted_cycle;
+      submit(probes[unit]);
+      probe = last_submitted;
+      foreach (pairs[unit][k])
+        submit(pairs[unit][k]);
+      submit(periodic_read(bank == subbank ? 300 : 500, base_t'(bank), base_t'(subbank)));
+      wait_results();
+      if (probe.result_end_cycle - probe.accepted_cycle > idle + 12)
+        fail($sformatf("read %0d to bank %0d sub-bank %0d took %0d cycles to its result under a hot sub-bank, %0d when idle",
+                       probe.number, bank, subbank, probe.result_end_cycle - probe.accepted_cycle, idle));
+    end
+
+    // A short read to another bank ends before a long hot-spot read taken ahead of it, and waits for it
+    for (int bank = 1; bank < 4; bank++) begin
+      submit(uniform_read(150, 2'd0));
+      submit(periodic_read(16, base_t'(bank), rng.base()));
+      submit(target_read(16));
+      wait_results();
+    end
+
+    // Mixed traffic around the hot sub-bank
+    ready_forced = 1'b0;
+    ready_percent = 80;
+    repeat (60)
+      submit(rng.chance(30) ? uniform_read(rng.pick(16, 200), rng.base()) : mixed_read(80, rng.pick(16, 150)));
+    wait_results();
   endtask
 
   // Mixed random traffic with reconfiguration between phases
@@ -1386,6 +1818,7 @@ module kse_tb;
       "config": test_config();
       "latency": test_latency();
       "random": test_random();
+      "hotspot": test_hotspot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
