@@ -8,7 +8,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/tests.mk
 
-.PHONY: all bench ci ci-signoff ci-early signoff help
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks help
 all: help
 
 help:
@@ -27,12 +27,16 @@ bench:
 	$(SIGNOFF) run signoff/kse_top.toml --only design,bench --out build/signoff/bench
 
 # CI
-# Sign-off's design and bench checks at every level, the bank's flow through global
-# placement with its equivalence proof, and the early constraint checks of every level.
-ci-signoff:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci-$$level || exit 1; \
-	done
+# Sign-off's design, bench and mutant checks at every level, the bank's flow through global
+# placement with its equivalence proof, and the early constraint checks of every level. The
+# levels' checks run side by side, since mutants take about ten minutes a level.
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: $(foreach level,$(LEVELS),ci-$(level))
+$(foreach level,$(LEVELS),ci-$(level)):
+	$(SIGNOFF) run signoff/$(@:ci-%=%).toml --only $(CI_CHECKS) --out build/signoff/$@
+
+ci-signoff: $(foreach level,$(LEVELS),ci-$(level))
 
 # Early checks take the bank as ci-flow placed it and the other levels as synthesized, since CI places
 # only the bank. CI builds no partition views either, so the top's paths into its partitions are left out.
@@ -47,6 +51,38 @@ early-kse_top: synth-kse_top
 $(foreach level,$(LEVELS),early-$(level)):
 	$(SIGNOFF) run signoff/$(@:early-%=%).toml --early $(KSE_EARLY_$(@:early-%=%)) --out build/signoff/$@
 
-ci-early: $(foreach level,$(LEVELS),early-$(level))
+ci-early: $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 
-ci: ci-signoff ci-early
+# The bank as CI placed it, held to the floorplan and scan targets
+ci-floorplan: ci-flow
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(KSE_EARLY_kse_bank)
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-signoff ci-early
+
+# Layout checks of the project's own, on each level's latest layout
+KSE_LAYOUT_DEF = $(firstword $(wildcard $(call kse_results,$(1))/6_final.def) $(call kse_results,$(1))/3_place.def)
+KSE_ABSTRACTS := $(foreach level,kse_bank kse_fabric,build/$(level)/views/$(level).lef)
+
+layout-checks:
+	for level in $(LEVELS); do \
+	  def=$$(ls build/$$level/results/asap7/$$level/base/6_final.def 2>/dev/null || echo build/$$level/results/asap7/$$level/base/3_place.def); \
+	  lefs=$$([ $$level = kse_top ] && printf -- '--lef %s ' $(KSE_ABSTRACTS)); \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py --level $$level --def $$def $$lefs || exit 1; \
+	done
+	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
+	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level)))
+
+# Sign-off
+# Every level from a clean checkout, the partitions first since the top reads their views, then the
+# project's own checks. The partitions' views come from their placed databases.
+signoff:
+	$(MAKE) --no-print-directory final-kse_bank final-kse_fabric
+	$(MAKE) --no-print-directory views-kse_bank views-kse_fabric
+	$(MAKE) --no-print-directory final-kse_top
+	status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks layout-checks || status=1; \
+	exit $$status
+
