@@ -14,7 +14,11 @@ module kse_fabric_tb;
   real period_ns = 0.909;
   int seed = 1;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // Drop the pin just after time 0, so the reset synchronizers clear from an unknown start before the first clk edge
+  initial
+    #0.1 rst_n = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -30,8 +30,8 @@ module kse_tb;
   // Clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
 
   initial begin
     int period_ps;
@@ -538,6 +538,8 @@ module kse_tb;
   endfunction
 
   task automatic power_on_reset();
+    // Drop the pins just after time 0, so the reset synchronizers clear from an unknown start before the first clk edge
+    #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (3)
