@@ -95,8 +95,8 @@ D    The frozen allocator had no         high      A registered oldest-is-final 
      qualifier.                                    the allocator loop.
 E    A diagonal that advances every      medium    The diagonal advances only      the model's hot-spot case,
      cycle can lock to a credit                    after every stored request on   ``+test=hotspot`` with
-     returning every fourth cycle and              it was granted once.            low-complexity reads (not
-     starve three lanes of each router.                                            yet in the testbench)
+     returning every fourth cycle and              it was granted once.            low-complexity reads from
+     starve three lanes of each router.                                            every lane
 F    A drain read all four counter       high      A drain skips the read of an    ``+test=workload``, the
      words of its tag in every                     untouched word, which enters    counter-pipeline Murphi
      sub-bank, four read cycles that no            the beat queue as a zero beat   model with its beat order
@@ -147,7 +147,7 @@ J    With every read from a target, a    high      A waiting drain read forces  
      it.
 ===  ==================================  ========  ==============================  ============================
 
-The top's IR run, the ECO runs and ``+test=hotspot`` do not exist yet. The
+The top's IR run and the ECO runs do not exist yet. The
 workload figures with every read from a target come from a testbench built by
 hand, because the committed ``+test=workload`` still draws one read in ten from
 no target.
