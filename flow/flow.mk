@@ -76,7 +76,8 @@ include $(KSE_ROOT)/tools/kse.mk
 # step is marked done, so a changed netlist or SDC restarts the flow at the floorplan and an
 # unchanged one restarts nowhere.
 kse_results = $(KSE_BUILD)/$(1)/results/asap7/$(1)/base
-kse_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow runs its stages one at a time, also when a parallel make calls it.
+kse_layout = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(KSE_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(KSE_BUILD)/$(1) \
   KSE_ROOT=$(KSE_ROOT) \
