@@ -1,0 +1,136 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the SS corner in the functional mode, in ps;
+hold is at the FF corner. Placement rows are read from ``build/LEVEL/reports/placed_func.rpt`` (ideal clocks,
+after ``estimate_parasitics -placement``), routed rows from sign-off's ``report.json``. Overflow is global
+routing's, DRC the router's markers that sign-off counts, and area the utilization of the core (cells, taps and
+macros). A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - first placement, depth 4
+     - 88bf233
+     - kse_bank
+     - placement
+     - +27.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 47.6%
+   * - first placement, depth 4
+     - 88bf233
+     - kse_fabric
+     - placement
+     - +14.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 43.2%
+   * - placement, depth 6
+     - df49c1a
+     - kse_bank
+     - placement
+     - +22.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 47.4%
+   * - placement, depth 6
+     - df49c1a
+     - kse_fabric
+     - placement
+     - -30.1
+     - -134.2
+     - \-
+     - \-
+     - \-
+     - 43.4%
+   * - first top placement
+     - df49c1a
+     - kse_top
+     - placement
+     - -768.3
+     - -109,634
+     - \-
+     - \-
+     - \-
+     - 83.3%
+   * - top, wire values and legalization (top placement record)
+     - c9c58c9
+     - kse_top
+     - placement
+     - -181.2
+     - -976
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - top, tag return registered
+     - 656aa2e
+     - kse_top
+     - placement
+     - -185.1
+     - -1,330
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - top, chain ends free in func mode
+     - 4b11fd7
+     - kse_top
+     - placement
+     - -260.0
+     - -754
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - first routed bank, whole sign-off
+     - 52f7c42
+     - kse_bank
+     - GDS, sign-off FAIL
+     - -25.1
+     - \-
+     - -20.5
+     - 0
+     - 2
+     - 49.5%
+   * - bank, port buffers kept, global route timed on its own wires (bank route record)
+     - 5926511
+     - kse_bank
+     - GDS, sign-off FAIL (gatesim, record)
+     - +24.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 48.7%
+   * - first routed fabric
+     - 5926511
+     - kse_fabric
+     - GDS, sign-off FAIL (gatesim, record)
+     - +16.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 46.5%
+
+The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
+rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow
+strips and channels, so a single run does not show a change smaller than that.
