@@ -137,17 +137,17 @@ J    With every read from a target, a    high      A waiting drain read forces  
      a bubble, and the joins wait for              gives 11.58 at depth 6 (10.40
      the slowest sub-bank. The model of            with a wait of 8, 10.80 with
      commit 61fc59f gives 10.38 k-mers             2), and the model 11.60 (11.57
-     a cycle at depth 6 (10.34 in                  in revision 2). The committed
-     revision 2), and a testbench built            workload run went from 11.31
-     by hand with every read from a                to 11.96 (commits 01a2301 and
-     target gives 10.08 (commit 61fc59f            ffa5dcd).
-     with a wait of 16). The committed
-     workload run has one read in ten
-     from no target and does not show
-     it.
+     a cycle at depth 6 (10.34 in                  in revision 2). The workload
+     revision 2), and a testbench built            run went from 11.31 to 11.96
+     by hand with every read from a                with one read in ten from no
+     target gives 10.08 (commit 61fc59f            target (commits 01a2301 and
+     with a wait of 16). The workload              ffa5dcd), and gives 11.54 at
+     run then had one read in ten from             commit ffe00e4 with the
+     no target and did not show it.                workload drawing every read
+                                                   from a target.
 ===  ==================================  ========  ==============================  ============================
 
-The top's IR run and the ECO runs do not exist yet. The
-workload figures with every read from a target come from a testbench built by
-hand, because the committed ``+test=workload`` still draws one read in ten from
-no target.
+The top's IR run and the ECO runs do not exist yet. Of the workload figures
+with every read from a target, 11.54 comes from the testbench's own
+``+test=workload``, and the others come from a testbench built by hand at
+commit 61fc59f.

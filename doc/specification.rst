@@ -503,8 +503,9 @@ touches no word and drains without a counter read.
 ``+test=workload``, built by hand from commit 61fc59f with every read drawn
 from a target and only ``WAIT_CYCLES`` of ``rtl/kse_subbank_drain.sv``
 changed, gave 10.08 k-mers a cycle at depth 6 with a wait of 16, 11.58 with 4
-and 10.80 with 2. The run record Workload throughput and buffer depth, section Drain
-wait, has the full set.
+and 10.80 with 2. The testbench's own workload run now draws every read from a
+target as well, and its figure is given under Buffer depth. The run record
+Workload throughput and buffer depth, section Drain wait, has the full set.
 
 The other interfaces have room. At 11 k-mers a cycle a 150-base read finishes
 every 135/11 = 12.3 cycles. It needs 5 intake beats and 4 result beats in that
@@ -521,10 +522,10 @@ on the RTL. The table (``make throughput``) gives k-mers a cycle against
 ``BUFFER_DEPTH`` (3 to 6), the timing of ``fwd_credit`` and the revision. Its
 reads follow the specification's workload, each drawn from a target, with the
 lane credit used in the cycle it arrives and, for comparison, captured in a
-flop. A last column has one read in ten from no target, as in the committed
-testbench's workload run. The workload run (``+test=workload``) measures
-revision 1 over the middle 216 of its 360 reads, about 2,500 cycles, so it is
-noisier than the model's 80,000 cycles.
+flop. A last column has one read in ten from no target, as the testbench's
+workload run drew them up to commit ffe00e4. The workload run
+(``+test=workload``) measures revision 1 over the middle 216 of its 360 reads,
+about 2,500 cycles, so it is noisier than the model's 80,000 cycles.
 
 .. table:: K-mers a cycle from the model with both credits used on arrival
 
@@ -537,13 +538,14 @@ noisier than the model's 80,000 cycles.
    ============  ==========  ==========  ====================================
 
 The model figures are from ``make throughput`` on the model as committed with
-this document. At depth 6 the workload run of revision 1 gives 11.58 with
-every read from a target (the build by hand under Throughput) and 11.96 with
-one read in ten from no target (``bench_kmers_per_cycle`` of ``signoff run
-signoff/kse_top.toml --only design,bench`` at commit ffa5dcd). The RTL thus
-runs 0.02 k-mers a cycle below the model on the specification's workload and
-0.26 below it on the mixed one. Revision 2 has not run on the RTL, because its
-allocator change is the ECO.
+this document. At depth 6 the workload run of revision 1 gives 11.54
+(``bench_kmers_per_cycle`` of ``signoff run signoff/kse_top.toml --only
+design,bench`` at commit ffe00e4 with the workload drawing every read from a
+target), 0.06 k-mers a cycle below the model. Earlier runs gave 11.58 with
+every read from a target (the build by hand under Throughput), and 11.96 with
+one read in ten from no target (the same sign-off command at commit ffa5dcd),
+which is 0.26 below the model's last column. Revision 2 has not run on the
+RTL, because its allocator change is the ECO.
 
 At depth 5 the model gives revision 2 only 11.08, which leaves no margin, and
 an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is therefore 6, where the

@@ -60,15 +60,15 @@ since the testbench may not reach inside the design.
 Drain wait
 ----------
 
-The specification's workload draws every read from a target, while ``+test=workload`` draws one read in ten
-from no target. Built by hand with every read from a target, the same test gave only 10.08 k-mers a cycle at
-depth 6 (commit 61fc59f with ``WAIT_CYCLES`` set back to 16).
+The specification's workload draws every read from a target, while ``+test=workload`` drew one read in ten
+from no target up to commit ffe00e4. Built by hand with every read from a target, the same test gave only
+10.08 k-mers a cycle at depth 6 (commit 61fc59f with ``WAIT_CYCLES`` set back to 16).
 
 With every read from a target, about 0.7 hits a cycle reach each sub-bank, and nearly every sub-bank has one
 touched word to read for each drain. That read waits for a cycle in which no hit holds the counter read port,
 and the sub-bank blocked its stage-two output to make one only after 16 cycles of waiting. The joins wait for
 the slowest of the 16 sub-banks, so one long wait held back the whole drain. A read from no target needs no
-counter read, which is why the committed workload run showed little of this.
+counter read, which is why the workload run with one read in ten from no target showed little of this.
 
 We tried waits of 8, 4 and 2 by changing ``WAIT_CYCLES`` in ``rtl/kse_subbank_drain.sv``. A wait of 4 gave
 the most, and at 2 the bubbles cost more stage-two cycles than the drain gained. The wait is now 4 (commit
@@ -99,5 +99,20 @@ Wait cycles  Every read from a target  One read in ten from no target  Model
 ===========  ========================  ==============================  =====
 
 Each figure is a single run. Waits of 3, 5 and 6 were not tried. At the new wait only depth 6 and revision 1
-have run on the RTL, and the other depths and revision 2 rest on the model's table. The committed testbench
-still draws one read in ten from no target, so its sign-off figure is not yet the specification's workload.
+have run on the RTL, and the other depths and revision 2 rest on the model's table.
+
+The workload run now draws every read from a target, as the specification's workload does. Its 360 reads, 8
+targets of 165 bases, ready pattern and window are as before. ``signoff run signoff/kse_top.toml --only
+design,bench`` on commit ffe00e4 with the workload drawing every read
+from a target gave ``bench_kmers_per_cycle`` 11.54, and all 11 bench runs ended in ``BENCH PASS``. The
+workload run printed the following.
+
+::
+
+   FIGURE kmers_per_cycle 11.54
+   45508.631 ns  intake stalled in 1446 of 2526 window cycles
+   45526.811 ns  360 reads, 360 results, 48600 k-mers
+   BENCH PASS
+
+This is 0.04 below the build by hand at 61fc59f and 0.06 below the model, and it still meets the 11.0 goal.
+The intake was again stalled in more than half of the window, so the figure is the engine's own rate.

@@ -641,7 +641,7 @@ module kse_tb;
     ready_percent = 92;
     ready_stretch = 3;
     for (int i = 0; i < reads; i++)
-      submit(mixed_read(90, 150));
+      submit(target_read(150));
 
     wait_accepted(reads / 5);
     start_cycle = cycle;

@@ -23,7 +23,7 @@ with ideal clocks after placement; routed figures come from the whole sign-off r
 | hold at FF, uncertainty 8 ps | slack at least 0 | bank +9.7 ps; fabric +6.4 ps; top not built | bank and fabric sign-off at 5926511 |
 | shift mode, 10 ns | slack at least 0 | above +4 ns at every level | sign-off at 5926511; top placement at 4b11fd7 |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc check passes at the bank and fabric, its early checks at the top | sign-off at 5926511; `make early-kse_top` at df49c1a |
-| throughput | 11 k-mers a cycle sustained | 11.96 in the bench's workload (one read in ten from no target); 11.58 with every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | `make bench` at 56e9f99; `runs/throughput.rst`; `make throughput` at db31075 |
+| throughput | 11 k-mers a cycle sustained | 11.54 in the bench's workload, every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | `signoff run signoff/kse_top.toml --only design,bench` at commit ffe00e4 with the workload drawing every read from a target; `runs/throughput.rst`; `make throughput` at db31075 |
 | latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` at 4b11fd7 |
 | SLVT | at most 25% of cells | 0% at every level | `make layout-checks` at fe91ada |
 | utilization | bank 52%, fabric 50% | bank 48.7%, fabric 46.5%, both routed | `make layout-checks` at fe91ada |
