@@ -268,6 +268,7 @@ the RTL.
    ``cfg_done``     out  1      one-cycle response, write done, read data valid,
                                 or clear finished
    ``cfg_rdata``    out  64     bucket word, valid with ``cfg_done`` after a read
+                                and held until the bank's next read
    ``fwd_valid``    in   4      input r from stage-one router r
    ``fwd_flit``     in   4x38   input r at [38r+37:38r]
    ``fwd_credit``   out  4      one entry of input buffer r freed, from a flop,

@@ -620,9 +620,11 @@ with ``apb_pslverr`` while the core is in reset or when the core enters reset
 during the access.
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
-through a ``kse_sync``. In the core, one flop in the top drives the
-partitions' synchronous ``rst_n`` and resets the top's own core logic, so all
-core logic leaves reset on the same edge. Only ``kse_sync`` flops have
+through a ``kse_sync``. In the core, the synchronizer's third stage has six
+copies, one for the top's own core logic and one for each partition's
+synchronous ``rst_n``. They load the same value on the same edge, so all core
+logic leaves reset together, and each copy is placed beside its loads so that
+no reset net crosses the die in one cycle. Only ``kse_sync`` flops have
 asynchronous resets, because ASAP7 has no scan flop with one. A clock gate's
 enable includes the reset, so gated registers see it. In ``test_mode`` the
 synchronizers' reset outputs are bypassed by the ``rst_n`` and ``presetn``

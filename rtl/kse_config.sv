@@ -24,6 +24,7 @@ module kse_config
   // Engine
   input  logic [$clog2(TAGS+1)-1:0] tags_in_use,
   output logic run,
+  output logic intake_run,
   output logic [POSITION_WIDTH-1:0] position_p1,
   output logic [BANKS*POSITION_WIDTH-1:0] position_p2,
 
@@ -160,6 +161,7 @@ module kse_config
       response_rdata <= '0;
       response_error <= 1'b0;
       run <= 1'b0;
+      intake_run <= 1'b0;
       position_p1 <= '0;
       position_p2 <= {BANKS{POSITION_WIDTH'(1)}};
       data_low <= '0;
@@ -188,22 +190,27 @@ module kse_config
         response_error <= refuse;
       end
 
-      if (act && write_ctrl)
+      // The intake keeps a copy of run beside the stream pins, since run steers its ready in the same cycle
+      if (act && write_ctrl) begin
         run <= request_wdata[0];
+        intake_run <= request_wdata[0];
+      end
 
       if (act && write_position) begin
         position_p1 <= request_wdata[POSITION_WIDTH-1:0];
         position_p2 <= request_wdata[8 +: BANKS*POSITION_WIDTH];
       end
 
+      // Read data is taken a cycle after the bank's done, from the bank's held word, because done comes from
+      // across the die and would otherwise steer all 64 data registers in its own cycle.
       if (act && write_low)
         data_low <= request_wdata;
-      else if (table_active && table_read && cfg_done[table_bank])
+      else if (table_active && table_read && done_seen[table_bank])
         data_low <= cfg_rdata[table_bank*BEAT_WIDTH +: 32];
 
       if (act && write_high)
         data_high <= request_wdata;
-      else if (table_active && table_read && cfg_done[table_bank])
+      else if (table_active && table_read && done_seen[table_bank])
         data_high <= cfg_rdata[table_bank*BEAT_WIDTH + 32 +: 32];
 
       // Table commands
@@ -238,5 +245,6 @@ module kse_config
   // Checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_valid != '0 |-> busy);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done_seen != '0 |-> busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) intake_run == run);
 
 endmodule

@@ -50,6 +50,9 @@ module kse_top
 
   // Resets
   logic core_rst_n;
+  logic intake_run;
+  logic fabric_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
   logic apb_rst_n;
 
   // Configuration
@@ -117,13 +120,15 @@ module kse_top
   logic result_accept;
 
   // Core reset
-  // One synchronizer output drives the synchronous reset of the top's core logic and of every partition, so
-  // that all of it leaves reset on the same edge.
-  kse_reset_sync u_core_reset_sync (
+  // One copy of the synchronizer's last stage resets the top's core logic and one each partition, so that
+  // all of it leaves reset on the same edge and no copy's net crosses the die.
+  kse_reset_sync #(
+    .COPIES (1 + 1 + BANKS)
+  ) u_core_reset_sync (
     .clk (clk),
     .rst_n (rst_n),
     .test_mode (test_mode),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n ({bank_rst_n, fabric_rst_n, core_rst_n})
   );
 
   // APB reset
@@ -181,6 +186,7 @@ module kse_top
     .response_error (response_error),
     .tags_in_use (tags_in_use),
     .run (run),
+    .intake_run (intake_run),
     .position_p1 (position_p1),
     .position_p2 (position_p2),
     .cfg_valid (cfg_valid),
@@ -196,7 +202,7 @@ module kse_top
     .clk (clk),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
-    .run (run),
+    .run (intake_run),
     .beat_ready (beat_ready),
     .beat_accept (beat_accept),
     .beat_data (s_axis_tdata),
@@ -279,7 +285,7 @@ module kse_top
   // Fabric
   kse_fabric u_fabric (
     .clk (clk),
-    .rst_n (core_rst_n),
+    .rst_n (fabric_rst_n),
     .scan_en (scan_en),
     .scan_in (scan_in[FABRIC_SCAN_BASE +: FABRIC_SCAN_CHAINS]),
     .scan_out (scan_out[FABRIC_SCAN_BASE +: FABRIC_SCAN_CHAINS]),
@@ -301,7 +307,7 @@ module kse_top
   // Banks
   kse_bank u_bank0 (
     .clk (clk),
-    .rst_n (core_rst_n),
+    .rst_n (bank_rst_n[0]),
     .scan_en (scan_en),
     .scan_in (scan_in[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
     .scan_out (scan_out[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -327,7 +333,7 @@ module kse_top
 
   kse_bank u_bank1 (
     .clk (clk),
-    .rst_n (core_rst_n),
+    .rst_n (bank_rst_n[1]),
     .scan_en (scan_en),
     .scan_in (scan_in[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
     .scan_out (scan_out[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -353,7 +359,7 @@ module kse_top
 
   kse_bank u_bank2 (
     .clk (clk),
-    .rst_n (core_rst_n),
+    .rst_n (bank_rst_n[2]),
     .scan_en (scan_en),
     .scan_in (scan_in[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
     .scan_out (scan_out[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -379,7 +385,7 @@ module kse_top
 
   kse_bank u_bank3 (
     .clk (clk),
-    .rst_n (core_rst_n),
+    .rst_n (bank_rst_n[3]),
     .scan_en (scan_en),
     .scan_in (scan_in[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
     .scan_out (scan_out[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
