@@ -101,7 +101,8 @@ kse_view_env = KSE_LEVEL=$(1) KSE_CORNER=$(2) \
   KSE_PLATFORM=$(KSE_PLATFORM) \
   KSE_LIBS='$(call kse_corner_libs,$(1),$(kse_corner_tag_$(2))) $(KSE_MACRO_LIBS_$(1))' \
   KSE_SDC=$(KSE_ROOT)/constraints/$(1).func.sdc \
-  KSE_DB=$(call kse_results,$(1))/3_place.odb \
+  KSE_DB=$(call kse_results,$(1))/6_final.odb \
+  KSE_SPEF=$(call kse_results,$(1))/6_final.spef \
   KSE_VIEWS=$(call kse_views,$(1))
 
 kse_placed_def = KSE_DB=$(call kse_results,$(1))/3_place.odb KSE_DEF=$(call kse_results,$(1))/3_place.def \
@@ -149,7 +150,9 @@ place-$(1): $$(kse_inputs_$(1))
 cts-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) cts
 
-final-$(1): $$(kse_inputs_$(1))
+final-$(1): $(call kse_results,$(1))/6_final.odb
+
+$(call kse_results,$(1))/6_final.odb: $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) finish
 	$(call kse_layout,$(1)) do-gds
 	KSE_DB=$(call kse_results,$(1))/6_final.odb KSE_DEF=$(call kse_results,$(1))/6_final.def \
@@ -172,12 +175,12 @@ endef
 $(foreach level,$(KSE_LEVELS),$(eval $(call kse_flow_rules,$(level))))
 
 # Views of a partition
-# They come from the placed database for now, so the clock is ideal in every timing view.
+# They come from the routed database and its parasitics, with the partition's clock tree propagated.
 KSE_VIEW_CORNERS := slow typical fast
 
 # One session a corner: $(1) level, $(2) corner
 define kse_view_rule
-$(call kse_views,$(1))/$(1)_$(2).lib: $(call kse_results,$(1))/3_place.odb $(KSE_ROOT)/constraints/$(1).func.sdc \
+$(call kse_views,$(1))/$(1)_$(2).lib: $(call kse_results,$(1))/6_final.odb $(KSE_ROOT)/constraints/$(1).func.sdc \
   $(KSE_ROOT)/flow/scripts/write_views.tcl
 	mkdir -p $$(@D)
 	$(call kse_view_env,$(1),$(2)) $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_views.tcl > $$(@D)/$(2).log

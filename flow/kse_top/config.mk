@@ -16,6 +16,7 @@ KSE_PARTITIONS = kse_bank kse_fabric
 KSE_MACRO_LEFS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level).lef)
 KSE_SLOW_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_slow.lib)
 KSE_FAST_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_fast.lib)
+export ADDITIONAL_GDS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 
 # Floorplan
 export MAX_ROUTING_LAYER = M7
@@ -27,5 +28,9 @@ export LAYER_PARASITICS_FILE = $(KSE_ROOT)/flow/scripts/top_wire_rc.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/legalize.tcl
+export POST_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/place_repair.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(KSE_ROOT)/flow/hooks/route_ports.tcl
 
 include $(KSE_ROOT)/flow/settings.mk

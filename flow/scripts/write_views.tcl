@@ -21,10 +21,12 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
+set ::clock_tree_built 1
 read_sdc $views/${level}_$corner.sdc
 
-source $::env(KSE_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+# Routed parasitics
+# The clock is propagated, so each arc carries the partition's own insertion delay.
+read_spef $::env(KSE_SPEF)
 
 # Views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
