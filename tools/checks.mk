@@ -6,6 +6,14 @@ KSE_PNR_EXE ?= /usr/local/bin/laypnr
 # Placed netlists are written by the layout tool, which reads its own databases
 kse_check_layout = $(KSE_PNR_EXE) -exit -no_splash -threads $(KSE_THREADS)
 
+# Flat timing of one corner and mode in the layout tool: $(1) log
+# The script prints PASS or FAIL with the worst slack. A run that ends without that line, crashes or
+# times out fails too, with the end of its log.
+kse_check_flat_timing = timeout $(KSE_FLAT_TIMEOUT) $(kse_check_layout) $(KSE_CHECKS_ROOT)/scripts/flat_timing.tcl \
+  > $(1) 2>&1; status=$$?; \
+  grep '^\(PASS\|FAIL\) ' $(1) || { tail -n 20 $(1); echo "FAIL flat timing: exit $$status without a verdict, see $(1)"; }; \
+  test $$status -eq 0 && grep -q '^PASS ' $(1) && ! grep -q '^FAIL ' $(1)
+
 # A check passes only when the simulator exits 0, the testbench printed its PASS line and no line failed.
 # Only the first ten of the simulator's errors are shown, since a broken design repeats them every cycle.
 kse_check_result = status=$$?; \
