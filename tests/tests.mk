@@ -1,4 +1,4 @@
-# Project checks: latency, four-state reset and scan shift
+# Project checks: latency, four-state reset, scan shift and flat timing
 
 KSE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KSE_CHECKS_BUILD ?= $(KSE_CHECKS_ROOT)/build/checks
@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Limits
 KSE_LATENCY_LIMIT ?= 14
+KSE_FLAT_TIMEOUT ?= 1800
 
 # Sources
 # The clock gate wraps a kit cell, so RTL runs read the kit's sequential models in place.
@@ -21,7 +22,7 @@ KSE_CHECK_RTL ?= $(KSE_CHECKS_ROOT)/rtl/kse_pkg.sv \
 include $(KSE_CHECKS_ROOT)/tools/checks.mk
 
 .PHONY: checks check-latency check-reset-x
-checks: check-latency check-reset-x check-scan-kse_bank check-scan-kse_fabric check-scan-kse_top
+checks: check-latency check-reset-x check-scan-kse_bank check-scan-kse_fabric check-scan-kse_top check-flat-timing
 
 # Latency and reset
 kse_file_list = mkdir -p $(@D) && printf '%s\n' $(abspath $(1)) > $@
@@ -85,6 +86,50 @@ check-scan-$(1): $(KSE_CHECKS_BUILD)/scan/$(1)/files.f
 endef
 
 $(foreach level,kse_bank kse_fabric kse_top,$(eval $(call kse_scan_rules,$(level))))
+
+# Flat timing
+# The top's final netlist and parasitics are read with each partition's under its instances, one session a
+# corner and mode. Setup is judged at SS and hold at FF. KSE_FLAT_TOP=kse_bank or kse_fabric times that
+# level alone. The sessions are independent, so make -j runs them side by side.
+KSE_FLAT_TOP ?= kse_top
+KSE_FLAT_PARTS_kse_top := u_fabric:kse_fabric u_bank0:kse_bank u_bank1:kse_bank u_bank2:kse_bank u_bank3:kse_bank
+KSE_FLAT_PARTS := $(KSE_FLAT_PARTS_$(KSE_FLAT_TOP))
+kse_flat_instance = $(word 1,$(subst :, ,$(1)))
+kse_flat_level = $(word 2,$(subst :, ,$(1)))
+KSE_FLAT_LEVELS := $(KSE_FLAT_TOP) $(sort $(foreach part,$(KSE_FLAT_PARTS),$(call kse_flat_level,$(part))))
+KSE_FLAT_OUT := $(KSE_CHECKS_BUILD)/flat_timing/$(KSE_FLAT_TOP)
+KSE_FLAT_SESSIONS := $(foreach corner,slow fast,$(foreach mode,func shift,check-flat-timing-$(corner)-$(mode)))
+# The layout and parasitics are those that sign-off extracted in each level's whole run.
+KSE_FLAT_RUNS ?= $(KSE_CHECKS_ROOT)/build/signoff
+kse_flat_netlist = $(KSE_FLAT_RUNS)/$(1)/layout/final.v
+kse_flat_spef = $(KSE_FLAT_RUNS)/$(1)/parasitics/$(kse_corner_tag_$(2)).spef
+
+# Cell libraries of every level come first, since the first one read sets the units, and the macros last.
+kse_flat_libs = $(sort $(foreach level,$(KSE_FLAT_LEVELS),$(call kse_corner_libs,$(level),$(kse_corner_tag_$(1))))) \
+  $(sort $(foreach level,$(KSE_FLAT_LEVELS),$(KSE_MACRO_LIBS_$(level))))
+
+# One session: $(1) corner, $(2) mode
+define kse_flat_rules
+.PHONY: check-flat-timing-$(1)-$(2)
+check-flat-timing-$(1)-$(2):
+	mkdir -p $(KSE_FLAT_OUT)
+	rm -f $(KSE_FLAT_OUT)/$(1)_$(2).rpt
+	KSE_FLAT_TOP=$(KSE_FLAT_TOP) KSE_CORNER=$(1) KSE_MODE=$(2) \
+	KSE_LIBS='$(call kse_flat_libs,$(1))' \
+	KSE_NETLISTS='$(foreach level,$(KSE_FLAT_LEVELS),$(call kse_flat_netlist,$(level)))' \
+	KSE_SPEF=$(call kse_flat_spef,$(KSE_FLAT_TOP),$(1)) \
+	KSE_PARTITION_SPEFS='$(foreach part,$(KSE_FLAT_PARTS),$(call kse_flat_instance,$(part))=$(call kse_flat_spef,$(call kse_flat_level,$(part)),$(1)))' \
+	KSE_SDC=$(KSE_CHECKS_ROOT)/constraints/$(KSE_FLAT_TOP).$(2).sdc \
+	KSE_REPORT=$(KSE_FLAT_OUT)/$(1)_$(2).rpt \
+	$$(call kse_check_flat_timing,$(KSE_FLAT_OUT)/$(1)_$(2).log)
+endef
+
+$(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call kse_flat_rules,$(corner),$(mode)))))
+
+# Every session runs, also after one has failed.
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(MAKE) --no-print-directory -k $(KSE_FLAT_SESSIONS)
 
 .PHONY: FORCE
 FORCE:
