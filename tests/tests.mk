@@ -22,7 +22,7 @@ KSE_CHECK_RTL ?= $(KSE_CHECKS_ROOT)/rtl/kse_pkg.sv \
 include $(KSE_CHECKS_ROOT)/tools/checks.mk
 
 .PHONY: checks check-latency check-reset-x
-checks: check-latency check-reset-x check-scan-kse_bank check-scan-kse_fabric check-scan-kse_top check-flat-timing
+checks: check-latency check-reset-x check-scan-kse_bank check-scan-kse_fabric check-scan-kse_top check-flat-timing check-ir-sum
 
 # Latency and reset
 kse_file_list = mkdir -p $(@D) && printf '%s\n' $(abspath $(1)) > $@
@@ -60,10 +60,12 @@ KSE_SCAN_PARTS_kse_bank :=
 KSE_SCAN_PARTS_kse_fabric :=
 KSE_SCAN_PARTS_kse_top := kse_bank kse_fabric
 
-kse_placed_db = $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/3_place.odb
+# Chains are read from the routed database once there is one, else from the placed one
+kse_scan_db = $(firstword $(wildcard $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.odb) \
+  $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/3_place.odb)
 
 define kse_scan_rules
-$(KSE_CHECKS_BUILD)/scan/$(1)/netlist.v: $(call kse_placed_db,$(1)) $(KSE_CHECKS_ROOT)/tests/scan/write_netlist.tcl
+$(KSE_CHECKS_BUILD)/scan/$(1)/netlist.v: $(call kse_scan_db,$(1)) $(KSE_CHECKS_ROOT)/tests/scan/write_netlist.tcl
 	mkdir -p $$(@D)
 	KSE_DB=$$< KSE_NETLIST=$$@ $$(kse_check_layout) $(KSE_CHECKS_ROOT)/tests/scan/write_netlist.tcl > $$(@D)/netlist.log
 
@@ -125,6 +127,14 @@ check-flat-timing-$(1)-$(2):
 endef
 
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call kse_flat_rules,$(corner),$(mode)))))
+
+# IR drop
+# The top's drop and the worst partition's drop add on each rail, against the specification's 2%.
+KSE_SIGNOFF_RUNS ?= $(KSE_CHECKS_ROOT)/build/signoff
+.PHONY: check-ir-sum
+check-ir-sum:
+	python3 $(KSE_CHECKS_ROOT)/scripts/check_ir_sum.py --top $(KSE_SIGNOFF_RUNS)/kse_top/report.json \
+	  --partition $(KSE_SIGNOFF_RUNS)/kse_bank/report.json --partition $(KSE_SIGNOFF_RUNS)/kse_fabric/report.json
 
 # Every session runs, also after one has failed.
 .PHONY: check-flat-timing
