@@ -666,7 +666,10 @@ def write_pdn(plan, level, folder):
             "add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}",
             "",
             "# fabric joins on M7 over its M6 pins",
-            "define_pdn_grid -name fabric -voltage_domains CORE -macro -cells kse_fabric",
+            "# The lane pins on the fabric's west edge share tracks with the top's M6 straps, which must",
+            "# stop where the rows do, so that the routes can reach the pins on M6.",
+            "define_pdn_grid -name fabric -voltage_domains CORE -macro -cells kse_fabric"
+            f" -halo {{{um(ROW_HALO)} 0 0 0}}",
             "add_pdn_connect -grid fabric -layers {M6 M7} -cut_pitch {0.078 0.078}",
             "",
         ]

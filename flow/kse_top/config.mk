@@ -31,6 +31,10 @@ export PRE_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/legalize.tcl
 export POST_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/place_repair.tcl
 
 # Global route
+# The routes over the partitions can only be buffered beside them, and the repair after global routing
+# put 11,805 buffers into the west strip and the channels, which then overflowed. Timing was repaired after
+# the tree, so global routing only routes.
 export PRE_GLOBAL_ROUTE_TCL = $(KSE_ROOT)/flow/hooks/route_ports.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 include $(KSE_ROOT)/flow/settings.mk
