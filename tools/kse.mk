@@ -8,6 +8,10 @@ KSE_SIGNOFF_DIR ?= /opt/signoff
 # Layout scripts run in the place and route tool, which reads its own databases
 KSE_PNR = $(KSE_PNR_EXE) -exit -no_splash -threads $(KSE_THREADS)
 
+# The tool's own settings, read by the first hook of every level, and its routed timing repair
+export KSE_PNR_SETTINGS = $(KSE_ROOT)/tools/pnr_settings.tcl
+KSE_ECO_SCRIPT = $(KSE_ROOT)/tools/eco_timing.tcl
+
 # Synthesis of one level: $(1) level
 define kse_synth_rules
 $(KSE_BUILD)/$(1)/synth/$(1).v: $(KSE_BUILD)/$(1)/rtl.sha $(KSE_ROOT)/constraints/$(1).func.sdc $(KSE_ROOT)/tools/synth.tcl
