@@ -34,7 +34,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 $outputs
+# Each output drives the top's wire to a neighbour, up to 29 fF in the first routed top (95% under 24),
+# so outputs carry 20 fF.
+set_load 20 $outputs
 
 set outside [at_mean_arrival clk]
 

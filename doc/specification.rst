@@ -886,6 +886,12 @@ of the cycle, which is timed at the top level.
 The partitions' ``rst_n`` is one of the others, so its tree inside a partition
 must fit in the receiving side's 434 ps.
 
+Every partition output is loaded with 20 fF in its SDC. In the first routed
+top (commit 550ac99) the top's nets on partition outputs carried up to 29 fF,
+and 95% of them less than 24 fF. With the first 4 fF load the fabric's
+``fwd_flit`` outputs reached their pins through 28 to 36 fF of the fabric's
+own wire and broke the 320 ps slew limit at the top.
+
 Revision 2
 ==========
 

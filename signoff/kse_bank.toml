@@ -35,7 +35,7 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 20
 
 [[timing.port]]
 name = "fwd_credit*"
@@ -48,4 +48,4 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 20

@@ -27,7 +27,18 @@ modes = ["func"]
 input_ns = [0.0, 0.17]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 16
+
+# Outputs that cross a channel to a bank or the top's north strip
+[[timing.port]]
+name = "fwd_*"
+modes = ["func"]
+load_ff = 20
+
+[[timing.port]]
+name = "score_*"
+modes = ["func"]
+load_ff = 20
 
 [[timing.port]]
 name = "lane_*"
@@ -48,11 +59,13 @@ input_ns = [0.0, 0.45]
 name = "rev_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
+load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
+load_ff = 20
 
 [[timing.port]]
 name = "score_credit"
@@ -70,7 +83,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 20
 
 # Models of the bank macros, which the top-level bench instantiates around the fabric
 [[macro]]
