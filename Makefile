@@ -61,28 +61,30 @@ ci:
 	$(MAKE) --no-print-directory -j 4 ci-signoff ci-early
 
 # Layout checks of the project's own, on each level's latest layout
-KSE_LAYOUT_DEF = $(firstword $(wildcard $(call kse_results,$(1))/6_final.def) $(call kse_results,$(1))/3_place.def)
+# The timing ECO's layout counts where it ran, else the routed one, else the placed one.
+KSE_LAYOUT_DEF = $(firstword $(wildcard $(KSE_BUILD)/$(1)/results/asap7/$(1)/eco/6_final.def \
+  $(call kse_results,$(1))/6_final.def) $(call kse_results,$(1))/3_place.def)
 KSE_ABSTRACTS := $(foreach level,kse_bank kse_fabric,build/$(level)/views/$(level).lef)
 
 layout-checks:
-	for level in $(LEVELS); do \
-	  def=$$(ls build/$$level/results/asap7/$$level/base/6_final.def 2>/dev/null || echo build/$$level/results/asap7/$$level/base/3_place.def); \
-	  lefs=$$([ $$level = kse_top ] && printf -- '--lef %s ' $(KSE_ABSTRACTS)); \
-	  openroad -python -no_splash -exit scripts/check_floorplan.py --level $$level --def $$def $$lefs || exit 1; \
-	done
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(call KSE_LAYOUT_DEF,kse_bank)
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_fabric --def $(call KSE_LAYOUT_DEF,kse_fabric)
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_top --def $(call KSE_LAYOUT_DEF,kse_top) \
+	  $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
 	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
 	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level)))
 
 # Sign-off
 # Every level from a clean checkout, the partitions first since the top reads their views, then the
-# project's own checks. The partitions' views come from their placed databases.
+# top's timing ECO, one whole sign-off run at a time, and the project's own checks. The partitions' views
+# come from their routed databases.
 signoff:
 	$(MAKE) --no-print-directory final-kse_bank final-kse_fabric
 	$(MAKE) --no-print-directory views-kse_bank views-kse_fabric
 	$(MAKE) --no-print-directory final-kse_top
+	$(MAKE) --no-print-directory eco-kse_top
 	status=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks layout-checks || status=1; \
 	exit $$status
-

@@ -3,6 +3,7 @@
 KSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KSE_BUILD := $(or $(realpath $(KSE_ROOT)/build),$(KSE_ROOT)/build)
 KSE_THREADS ?= 4
+KSE_ECO_HOLD_MARGIN ?= 5
 KSE_LEVELS := kse_bank kse_fabric kse_top
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -135,7 +136,14 @@ $(call kse_results,$(1))/1_2_yosys.sdc: $(KSE_ROOT)/constraints/$(1).func.sdc
 synth-$(1): $(KSE_BUILD)/$(1)/synth/$(1).v
 
 kse_inputs_$(1) := $(call kse_results,$(1))/1_2_yosys.v $(call kse_results,$(1))/1_2_yosys.sdc \
-  $(KSE_BUILD)/$(1)/floorplan/floorplan.json $(KSE_VIEW_LEFS_$(1)) $(KSE_VIEW_LIBS_$(1)) $(KSE_FAST_VIEW_LIBS_$(1))
+  $(KSE_BUILD)/$(1)/floorplan/floorplan.json $(if $(KSE_VIEW_LEFS_$(1)),$(KSE_BUILD)/$(1)/views.sha)
+
+# Partition views
+# The stock flow does not see a macro's views change, so new views restart the level at the floorplan.
+$(KSE_BUILD)/$(1)/views.sha: $(KSE_VIEW_LEFS_$(1)) $(KSE_VIEW_LIBS_$(1)) $(KSE_FAST_VIEW_LIBS_$(1))
+	mkdir -p $$(@D)
+	cat $$^ | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@ && rm -f $(call kse_results,$(1))/2_1_floorplan.odb; fi
 
 floorplan-$(1): $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) floorplan
@@ -157,6 +165,26 @@ $(call kse_results,$(1))/6_final.odb: $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) do-gds
 	KSE_DB=$(call kse_results,$(1))/6_final.odb KSE_DEF=$(call kse_results,$(1))/6_final.def \
 	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_def.tcl > $(KSE_BUILD)/$(1)/final_def.log
+
+# Timing ECO
+# The routed database is repaired in a flow variant of its own, whose finishing stage then writes the
+# report, netlist, parasitics and GDS that sign-off reads.
+kse_eco_results_$(1) := $(KSE_BUILD)/$(1)/results/asap7/$(1)/eco
+
+.PHONY: eco-$(1)
+eco-$(1): $$(kse_eco_results_$(1))/6_final.odb
+
+$$(kse_eco_results_$(1))/6_final.odb: $(call kse_results,$(1))/6_final.odb $(KSE_ECO_SCRIPT)
+	rm -rf $$(kse_eco_results_$(1))
+	mkdir -p $$(kse_eco_results_$(1))
+	cp $(call kse_results,$(1))/6_final.odb $$(kse_eco_results_$(1))/6_0_eco_input.odb
+	cp $(call kse_results,$(1))/6_final.sdc $$(kse_eco_results_$(1))/6_0_eco_input.sdc
+	cp $(call kse_results,$(1))/6_final.sdc $$(kse_eco_results_$(1))/6_1_fill.sdc
+	$(call kse_layout,$(1)) FLOW_VARIANT=eco KSE_ECO_HOLD_MARGIN=$(KSE_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(KSE_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
+	$(call kse_layout,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	KSE_DB=$$@ KSE_DEF=$$(kse_eco_results_$(1))/6_final.def \
+	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_def.tcl > $(KSE_BUILD)/$(1)/eco_def.log
 
 $(call kse_results,$(1))/3_place.odb: $$(kse_inputs_$(1))
 	$(call kse_layout,$(1)) place
@@ -221,22 +249,30 @@ ci-flow: $(kse_inputs_kse_bank)
 	$(MAKE) --no-print-directory -f $(KSE_ROOT)/flow/flow.mk -o $(KSE_BUILD)/kse_bank/equiv/in/netlist.v equiv-kse_bank
 
 # Pictures
-# The place and route tool draws none, so OpenROAD reads the placed DEF and the picture is scaled down
-# to its width.
+# The place and route tool draws none, so OpenROAD reads the DEF and the picture is scaled down to its
+# width: LEVEL_placed.png from the placement, LEVEL_routed.png from the final layout.
 KSE_OPENROAD ?= openroad
 KSE_PICTURE_WIDTH ?= 800
 
-define kse_picture_rules
-.PHONY: pictures-$(1)
-pictures-$(1): $(call kse_results,$(1))/3_place.def
+# One picture: $(1) level, $(2) DEF, $(3) name
+define kse_picture
 	mkdir -p $(KSE_BUILD)/$(1)/pictures
-	KSE_LEFS='$(call kse_lefs,$(1)) $(KSE_VIEW_LEFS_$(1))' KSE_DEF=$$< \
-	  KSE_PICTURE=$(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png KSE_PICTURE_WIDTH=$(KSE_PICTURE_WIDTH) \
+	KSE_LEFS='$(call kse_lefs,$(1)) $(KSE_VIEW_LEFS_$(1))' KSE_DEF=$(2) \
+	  KSE_PICTURE=$(KSE_BUILD)/$(1)/pictures/$(1)_$(3)_large.png KSE_PICTURE_WIDTH=$(KSE_PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(KSE_OPENROAD) -no_splash -exit $(KSE_ROOT)/flow/scripts/picture.tcl \
-	  > $(KSE_BUILD)/$(1)/pictures/picture.log 2>&1
-	convert $(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png -resize $(KSE_PICTURE_WIDTH)x \
-	  $(KSE_BUILD)/$(1)/pictures/$(1)_placed.png
-	rm $(KSE_BUILD)/$(1)/pictures/$(1)_placed_large.png
+	  > $(KSE_BUILD)/$(1)/pictures/$(3).log 2>&1
+	convert $(KSE_BUILD)/$(1)/pictures/$(1)_$(3)_large.png -resize $(KSE_PICTURE_WIDTH)x \
+	  $(KSE_BUILD)/$(1)/pictures/$(1)_$(3).png
+	rm $(KSE_BUILD)/$(1)/pictures/$(1)_$(3)_large.png
+endef
+
+define kse_picture_rules
+.PHONY: pictures-$(1) routed-pictures-$(1)
+pictures-$(1): $(call kse_results,$(1))/3_place.def
+	$(call kse_picture,$(1),$$<,placed)
+
+routed-pictures-$(1): $(call kse_results,$(1))/6_final.odb
+	$(call kse_picture,$(1),$(call kse_results,$(1))/6_final.def,routed)
 endef
 
 $(foreach level,$(KSE_LEVELS),$(eval $(call kse_picture_rules,$(level))))

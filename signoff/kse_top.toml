@@ -3,8 +3,8 @@ design = "designs/kse_top.json"
 
 [files]
 synth = "build/kse_top/synth/kse_top.v"
-def = "build/kse_top/results/asap7/kse_top/base/6_final.def"
-gds = "build/kse_top/results/asap7/kse_top/base/6_final.gds"
+def = "build/kse_top/results/asap7/kse_top/eco/6_final.def"
+gds = "build/kse_top/results/asap7/kse_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -60,8 +60,10 @@ KSE_SCAN_PARTS_kse_bank :=
 KSE_SCAN_PARTS_kse_fabric :=
 KSE_SCAN_PARTS_kse_top := kse_bank kse_fabric
 
-# Chains are read from the routed database once there is one, else from the placed one
-kse_scan_db = $(firstword $(wildcard $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.odb) \
+# Chains are read from the last routed database once there is one (the timing ECO's where it ran), else
+# from the placed one.
+kse_scan_db = $(firstword $(wildcard $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/eco/6_final.odb \
+  $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.odb) \
   $(KSE_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base/3_place.odb)
 
 define kse_scan_rules

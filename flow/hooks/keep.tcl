@@ -5,3 +5,7 @@ foreach pattern [expr {[info exists ::env(KSE_KEEP)] ? $::env(KSE_KEEP) : ""}] {
   puts "keep $pattern: [llength $cells] cells"
   set_dont_touch $cells
 }
+
+
+# Layout tool settings
+source $::env(KSE_PNR_SETTINGS)

@@ -6,3 +6,9 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# Test pins
+# Repair leaves the nets of ports under case analysis unbuffered, and test_mode reaches the reset bypass of
+# every synchronizer copy across the die. Their case analysis is lifted for this repair and set again before
+# setup repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
