@@ -27,10 +27,10 @@ bench:
 	$(SIGNOFF) run signoff/kse_top.toml --only design,bench --out build/signoff/bench
 
 # CI
-# Sign-off's design, bench and mutant checks at every level, the bank's flow through global
+# Sign-off's design, bench, coverage and mutant checks at every level, the bank's flow through global
 # placement with its equivalence proof, and the early constraint checks of every level. The
 # levels' checks run side by side, since mutants take about ten minutes a level.
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: $(foreach level,$(LEVELS),ci-$(level))
 $(foreach level,$(LEVELS),ci-$(level)):
