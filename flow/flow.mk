@@ -3,7 +3,9 @@
 KSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KSE_BUILD := $(or $(realpath $(KSE_ROOT)/build),$(KSE_ROOT)/build)
 KSE_THREADS ?= 4
-KSE_ECO_HOLD_MARGIN ?= 5
+# Sign-off timed hold between two partitions 11 ps worse than the routed repair did, so the repair aims 20 ps
+# above it.
+KSE_ECO_HOLD_MARGIN ?= 20
 KSE_LEVELS := kse_bank kse_fabric kse_top
 
 FLOW_HOME ?= /opt/orfs/flow

@@ -25,7 +25,7 @@ module kse_intake
 
   // Tags
   input  logic tag_freed,
-  output logic tag_allocate,
+  output logic tag_allocated,
   output logic read_end,
   output logic [TAG_WIDTH-1:0] read_end_tag,
   output logic [SCORE_WIDTH-1:0] read_end_kmers,
@@ -56,6 +56,7 @@ module kse_intake
   logic [USE_WIDTH-1:0] tags_kept;
   logic [USE_WIDTH-1:0] tags_taken;
   logic tag_returned;
+  logic tag_allocate;
   logic ready_without_beat;
   logic ready_after_beat;
   logic [TAIL_WIDTH-1:0] tail;
@@ -184,6 +185,11 @@ module kse_intake
     end
   end
 
+  // Allocations for the tag tracker
+  // A tag was taken in the cycle before exactly when the last accepted beat was a first beat and was accepted
+  // then. Both come from registers beside the stream pins, so the tracker across the die gets a whole cycle.
+  assign tag_allocated = accepted & unit_first;
+
   // Read totals
   assign read_total = (unit_first ? '0 : {1'b0, read_end_kmers}) + (SCORE_WIDTH + 1)'(unit_count);
 
@@ -205,6 +211,7 @@ module kse_intake
   // Checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_accept |-> !unit_valid || unit_leaves);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_allocate |-> tags_kept != USE_WIDTH'(TAGS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_allocated == $past(tag_allocate));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tags_held <= USE_WIDTH'(TAGS));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(lane_load) && (lane_load & ~lane_ready) == '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unit_valid && unit_count == '0 |-> unit_final && unit_first);

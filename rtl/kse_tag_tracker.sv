@@ -12,8 +12,8 @@ module kse_tag_tracker
   input  logic rst_n,
   input  logic scan_en,
 
-  // Tag allocation
-  input  logic tag_allocate,
+  // Tag allocation, a cycle after the tag was taken
+  input  logic tag_allocated,
   output logic tag_freed,
   output logic [$clog2(TAGS+1)-1:0] tags_in_use,
 
@@ -48,7 +48,6 @@ module kse_tag_tracker
   localparam int DRAIN_CREDITS = 4;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CREDITS + 1);
 
-  logic allocated;
   logic [TAG_WIDTH-1:0] load_tag;
   logic [USE_WIDTH-1:0] reads_ended;
   logic [DRAIN_WIDTH-1:0] drains_outstanding;
@@ -67,21 +66,19 @@ module kse_tag_tracker
   logic drain_issue;
 
   // Tags in use
-  // The intake hands tags out in order and keeps its own count. Allocations and frees arrive here through a
-  // register each, so the stream pins and the result pins stay a cycle away from each other, and the count
-  // seen by STATUS lags by a cycle.
+  // The intake hands tags out in order and keeps its own count. Allocations come from the intake's registers a
+  // cycle late and frees leave through a register here, so the stream pins and the result pins stay a cycle
+  // away from each other, and the count seen by STATUS lags by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allocated <= 1'b0;
       tag_freed <= 1'b0;
       load_tag <= '0;
       tags_in_use <= '0;
     end else begin
-      allocated <= tag_allocate;
       tag_freed <= result_done;
       if (result_loaded)
         load_tag <= load_tag + TAG_WIDTH'(1);
-      tags_in_use <= tags_in_use + USE_WIDTH'(allocated) - USE_WIDTH'(tag_freed);
+      tags_in_use <= tags_in_use + USE_WIDTH'(tag_allocated) - USE_WIDTH'(tag_freed);
     end
   end
 

@@ -76,7 +76,7 @@ module kse_top
   // Intake and tags
   logic beat_ready;
   logic beat_accept;
-  logic tag_allocate;
+  logic tag_allocated;
   logic tag_freed;
   logic [USE_WIDTH-1:0] tags_in_use;
   logic read_end;
@@ -209,7 +209,7 @@ module kse_top
     .beat_last (s_axis_tlast),
     .beat_bases_minus_one (s_axis_tuser),
     .tag_freed (tag_freed),
-    .tag_allocate (tag_allocate),
+    .tag_allocated (tag_allocated),
     .read_end (read_end),
     .read_end_tag (read_end_tag),
     .read_end_kmers (read_end_kmers),
@@ -249,7 +249,7 @@ module kse_top
     .clk (clk),
     .rst_n (core_rst_n),
     .scan_en (scan_en),
-    .tag_allocate (tag_allocate),
+    .tag_allocated (tag_allocated),
     .tag_freed (tag_freed),
     .tags_in_use (tags_in_use),
     .read_end (read_end),
