@@ -6,7 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 
 # Constraints with the tree built
-# scan_en is left free, so that hold repair also covers the shift paths.
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read,
+# so the layout is extracted first. Picked on estimated wires, that register was 53 ps off sign-off's at the
+# top, and the repair met input paths that sign-off then failed by 29 ps. scan_en is left free, so that hold
+# repair also covers the shift paths.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(KSE_SDC)
 unset_case_analysis [get_ports scan_en]
