@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain_limit 1000
 set band_height [ord::microns_to_dbu 5.4]
+set scan_buffer BUFx4f_ASAP7_75t_R
 
 # Clock source of a pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
@@ -228,7 +229,18 @@ foreach chain $chains {
     $scan_output disconnect
     remove_dangling $tie
   }
-  $scan_output connect $net
+
+  # Port buffer
+  # The last flop's output also drives its own logic, so scan_out gets a buffer of its own at the pin, or the
+  # flop would drive the pin over the whole way from wherever the chain ends.
+  set name [string map {[ _ ] {}} [$scan_output getName]]
+  set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $scan_buffer] ${name}_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_output connect $port_net
+  $buffer setLocation {*}[pin_location $scan_output]
+  $buffer setPlacementStatus PLACED
 
   set length [llength $order]
   puts $report "[$scan_input getName] $domain $length [[lindex $order 0] getName] [[lindex $order end] getName]"
