@@ -26,6 +26,7 @@ module kse_tb;
   int seed = 1;
   real period_ns = 0.909;
   real pclk_period_ns = 10.0;
+  real load_pclk_period_ns = 2.0;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -45,6 +46,7 @@ module kse_tb;
 
   // The APB clock starts 0.3 ns late, so it keeps no fixed phase to clk
   initial begin
+    void'($value$plusargs("load_pclk_ns=%f", load_pclk_period_ns));
     #0.3;
     forever
       #(pclk_period_ns / 2.0) pclk = ~pclk;
@@ -444,13 +446,13 @@ module kse_tb;
     data_high_shadow = value[63:32];
   endtask
 
-  // Bulk loads run pclk at 2 ns to save simulation time. Every other access sees the 10 ns clock.
+  // Bulk loads run pclk at 2 ns (+load_pclk_ns) to save simulation time. Every other access sees the 10 ns clock.
   task automatic load_tables();
     int indexes[$];
     real saved_period = pclk_period_ns;
     foreach (model.changed[index])
       indexes.push_back(index);
-    pclk_period_ns = 2.0;
+    pclk_period_ns = load_pclk_period_ns;
     foreach (indexes[i])
       write_bucket(indexes[i], model.word(indexes[i]));
     pclk_period_ns = saved_period;
