@@ -78,8 +78,11 @@ stay until the beat is taken, except in a core reset, which drops
 APB
 ---
 
-The APB port follows APB3. Every access to a mapped register crosses into the
-core clock domain and back, so it takes several ``pclk`` cycles. The number of
+The APB port follows APB3. The slave takes an access in its setup phase, when
+``apb_psel`` is 1, and ``apb_pready`` rises no earlier than the first cycle of
+the access phase, so ``apb_penable`` is not read. Every access to a mapped
+register crosses into the core clock domain and back, so it takes several
+``pclk`` cycles. The number of
 wait states is not fixed, and a testbench must not depend on it. A table write
 or read holds ``apb_pready`` low until the command is done in the bank. When
 ``apb_pslverr`` is 1, ``apb_prdata`` is 0 and the access changed nothing. The

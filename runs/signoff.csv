@@ -4,32 +4,32 @@ kse_bank,bench_kmers_per_cycle,11.54
 kse_bank,bench_latency_to_result_cycles,26
 kse_bank,bench_window_end_ns,44510.5
 kse_bank,bench_window_start_ns,42214.4
-kse_bank,cell_area_um2,3596.59
+kse_bank,cell_area_um2,3634.55
 kse_bank,core_area_um2,21388.5
 kse_bank,die_area_um2,21685.7
 kse_bank,excepted_endpoints,0
 kse_bank,exceptions,2
-kse_bank,hold_slack_ns,0.010712
+kse_bank,hold_slack_ns,0.009846
 kse_bank,period_ns,0.909
-kse_bank,power_mw,86.7556
-kse_bank,setup_slack_ns,0.00648
+kse_bank,power_mw,87.0363
+kse_bank,setup_slack_ns,0.038851
 kse_bank,synth_cells,19288
 kse_bank,timed_endpoints,19922
-kse_bank,wire_length_um,262005
+kse_bank,wire_length_um,260180
 kse_fabric,bench_cycles,50084
 kse_fabric,bench_kmers_per_cycle,11.54
 kse_fabric,bench_latency_to_result_cycles,26
 kse_fabric,bench_window_end_ns,44510.5
 kse_fabric,bench_window_start_ns,42214.4
-kse_fabric,cell_area_um2,5159.06
+kse_fabric,cell_area_um2,5253.55
 kse_fabric,core_area_um2,11079.6
 kse_fabric,die_area_um2,11326.9
 kse_fabric,excepted_endpoints,0
 kse_fabric,exceptions,2
-kse_fabric,hold_slack_ns,0.000651
+kse_fabric,hold_slack_ns,0.003431
 kse_fabric,period_ns,0.909
-kse_fabric,power_mw,5.54738
-kse_fabric,setup_slack_ns,0.022028
+kse_fabric,power_mw,5.539
+kse_fabric,setup_slack_ns,0.024596
 kse_fabric,synth_cells,25235
 kse_fabric,timed_endpoints,27616
-kse_fabric,wire_length_um,315300
+kse_fabric,wire_length_um,318326

@@ -52,11 +52,40 @@ from = ["rst_n"]
 to = ["u_intake.*", "u_tag_tracker.*", "u_result.*"]
 reason = "the reset pin closes both streams at the ports; the registers behind them are in reset while it is low"
 
+# The APB side's two synchronizers are cleared by the reset pins themselves, so that an APB reset drops a
+# seen acknowledge at once and a core reset shows on the APB side at once.
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb.u_acknowledge_sync.*"]
+reason = "the APB reset pin clears the acknowledge synchronizer with the APB side, which is in reset while it is low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_apb.u_core_state_sync.*"]
+reason = "the core reset pin clears the core state synchronizer, so an access during a core reset ends at once with pslverr"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+modes = ["func"]
 stages = 3
 reason = "reset pins, released through kse_reset_sync in each domain, whose third stage drives the reset tree"
+
+# While shifting, test_mode bypasses the reset synchronizers, so the pins drive the reset trees directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode selects the reset pins in place of the synchronizers' outputs while shifting"
+
+# The slave takes an access from its setup phase and raises pready no earlier than the first cycle of the
+# access phase, so it has no use for penable.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "accesses start in the setup phase; pready only rises in the access phase, as the bench asserts"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -88,6 +117,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Power and IR drop
+# The bench loads its tables with pclk at 2 ns to save simulation time, so the power run keeps it at the
+# signed-off 10 ns, and power is taken over the sustained window that the run measures.
+[power]
+workload = "test=workload +load_pclk_ns=10"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[macro]]
 name = "kse_bank"
