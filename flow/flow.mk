@@ -274,7 +274,8 @@ pictures-$(1): $(call kse_results,$(1))/3_place.def
 	$(call kse_picture,$(1),$$<,placed)
 
 routed-pictures-$(1): $(call kse_results,$(1))/6_final.odb
-	$(call kse_picture,$(1),$(call kse_results,$(1))/6_final.def,routed)
+	$(call kse_picture,$(1),$$(firstword $$(wildcard $(KSE_BUILD)/$(1)/results/asap7/$(1)/eco/6_final.def) \
+	  $(call kse_results,$(1))/6_final.def),routed)
 endef
 
 $(foreach level,$(KSE_LEVELS),$(eval $(call kse_picture_rules,$(level))))
