@@ -250,4 +250,7 @@ foreach chain $chains {
   }
 }
 close $report
+
+# Supplies of the new port buffers
+global_connect
 puts "Scan stitch: $flop_count flops in $chain_count chains"
