@@ -130,6 +130,116 @@ macros). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 46.5%
+   * - bank rebuilt on a new machine, whole sign-off (SIGNOFF PASS)
+     - cff2ac2
+     - kse_bank
+     - GDS, sign-off
+     - +24.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 48.7%
+   * - fabric rebuilt on a new machine, whole sign-off (SIGNOFF PASS)
+     - cff2ac2
+     - kse_fabric
+     - GDS, sign-off
+     - +16.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 46.5%
+   * - top on routed views (top placement record, run A)
+     - cff2ac2
+     - kse_top
+     - placement
+     - -54.7
+     - -102.9
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - top, copies of run and the reset stage (run C)
+     - 786053e
+     - kse_top
+     - placement
+     - -103.3
+     - -586.5
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - top, setup repair after placement (run D)
+     - aa9057e
+     - kse_top
+     - placement
+     - +144.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 83.2%
+   * - top, first route (top route record)
+     - aa9057e
+     - kse_top
+     - global route failed (GRT-0232)
+     - \-
+     - \-
+     - \-
+     - 300,437
+     - \-
+     - \-
+   * - top, route without repair after global route
+     - 550ac99
+     - kse_top
+     - GDS, slack and electrical
+     - +38.0
+     - 0
+     - -7.9
+     - 135
+     - 0
+     - \-
+   * - partitions with 20 fF output loads, whole sign-off (SIGNOFF PASS)
+     - 6639790
+     - kse_bank
+     - GDS, sign-off
+     - +6.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 49.0%
+   * - partitions with 20 fF output loads, whole sign-off (SIGNOFF PASS)
+     - 6639790
+     - kse_fabric
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 46.9%
+   * - top after the timing ECO, tag allocation from the intake
+     - 0788f2e
+     - kse_top
+     - GDS, slack met, 3 pins over slew
+     - +30.8
+     - 0
+     - +3.1
+     - \-
+     - \-
+     - \-
+   * - scan outputs buffered at their pins, whole sign-off (SIGNOFF PASS)
+     - 0aec2fc
+     - kse_bank
+     - GDS, sign-off
+     - +38.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 49.0%
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

@@ -109,3 +109,52 @@ All figures come from placement with ideal clocks and estimated wires. The M6 an
 when the top is routed globally. The scan ports of N0 carry their budget of 100 ps in ``func`` mode, which
 ``signoff/kse_top.toml`` sets. Rows in the channel above the fabric, or that budget, would settle them. The
 layout was not routed, and hold was not looked at.
+
+Placement with routed partition views
+=====================================
+
+The partitions are now routed first, and their timing views are written from the routed databases with
+the clock propagated (commit aa9057e), so each arc carries the partition's own insertion delay (bank 208 to
+275 ps at SS, from ``min_clock_tree_path`` and ``max_clock_tree_path`` in the view). The top was placed
+four times on these views with ``make place-kse_top KSE_THREADS=4``. Slack is from
+``reports/placed_func.rpt`` with ideal clocks at SS.
+
+=====  =============================================  ==========  ==========  ==========
+run    change                                         func WNS    func TNS    failing
+=====  =============================================  ==========  ==========  ==========
+A      none (cff2ac2)                                 -54.7 ps    -102.9 ps   5
+B      table read data taken a cycle after done       -196.1 ps   -256.9 ps   5
+C      B with a copy of run and six reset copies      -103.3 ps   -586.5 ps   17
+D      C with setup repair after placement (aa9057e)  +144.9 ps   0           0
+=====  =============================================  ==========  ==========  ==========
+
+In run A every failing path started at a bank's ``cfg_done``, which left the bank 224.6 ps after the
+balanced edge, crossed the die and selected the table read data for all 64 data registers in its own
+cycle::
+
+     1   24.7  216.5  499.1  224.6 ^ u_bank0/cfg_done (kse_bank)
+     3   23.5  159.5  102.0  395.4 ^ _19238_/Y (AND4x2_ASAP7_75t_L)
+    12   26.8  175.0  131.4  714.0 ^ rebuffer2108/Y (BUFx2_ASAP7_75t_L)
+     1   20.7  141.9  113.6  827.6 ^ _19348_/Y (AO221x2_ASAP7_75t_L)
+                             -54.7   slack (VIOLATED)
+
+A bank holds ``cfg_rdata`` until its next read, so the configuration registers now take the word a
+cycle later, on the registered ``done_seen``. Run B then failed on ``beat_ready`` by 196.1 ps. Synthesis
+had merged ``run`` into the intake's ready logic, and the placer put that gate beside the configuration
+registers at (209, 128) um, 200 um from the stream pins. ``s_axis_tready`` also failed, because the inverter
+of ``rst_n`` that its port gate shares with ``m_axis_tvalid`` and the test-mode reset mux stood beside the
+reset synchronizer at (201, 257) um. The intake now reads ``intake_run``, a copy of ``run`` kept beside it
+(equal in every cycle, asserted in ``kse_config``), and the reset synchronizer's last stage has six copies,
+one for the top's logic and one per partition.
+
+Run C had no path longer than 110 ps left in it, but 17 endpoints still failed on nets of 25 to 42 fF
+that cross the west strip, such as ``unit_count`` to the sixteen lanes. The placer's own repair sizes
+these for slew alone. ``flow/scripts/place_repair.tcl`` now repairs setup after it, on placement wires and
+ideal clocks, which closed every path and left 374 fewer cells (18,136). The shift mode met with 4,091.9
+ps in run D.
+
+Not checked
+-----------
+
+Runs A to C differ in their netlists, so each shows the effect of its change and of a new placement
+together. Run D was made once.

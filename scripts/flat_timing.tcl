@@ -211,6 +211,15 @@ foreach pin $endpoints {
   report_checks -to $pin -path_delay $side -fields {fanout cap slew} -digits 1 >> $report
 }
 
+# Paths between registers
+# Port budgets count from the mean clock arrival over every register read, which in a flat read includes the
+# partitions' own. These ends are listed apart, for triage only, and do not change the verdict.
+set channel [open $report a]
+puts $channel "\nRegister to register, five worst ends (not judged apart)"
+close $channel
+report_checks -path_delay $side -from [all_registers] -to [all_registers] -format end -group_path_count 5 \
+  -digits 1 >> $report
+
 puts $result
 if {[string match FAIL* $result]} {
   exit 1
