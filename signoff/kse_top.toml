@@ -67,6 +67,21 @@ to = ["u_apb.u_core_state_sync.*"]
 reason = "the core reset pin clears the core state synchronizer, so an access during a core reset ends at once with pslverr"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_config.*"]
+reason = "the core reset pin clears the request synchronizer with the core, so a request seen before a core reset is dropped at once; the registers behind it are in reset while the pin is low"
+
+# The third stage of the core reset synchronizer opens the lanes' clock gates, so that gated registers see
+# the reset, and drives the partitions' rst_n pins, behind which each partition takes it as a synchronous
+# reset. Neither is a flip-flop of this level.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_lane*", "u_bank*", "u_fabric"]
+reason = "reset tree from the synchronizer's third stage into clock gate enables and the partitions' synchronous rst_n pins"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
