@@ -33,3 +33,21 @@ kse_fabric,setup_slack_ns,0.024596
 kse_fabric,synth_cells,25235
 kse_fabric,timed_endpoints,27616
 kse_fabric,wire_length_um,318326
+kse_top,bench_cycles,50084
+kse_top,bench_kmers_per_cycle,11.54
+kse_top,bench_latency_to_result_cycles,26
+kse_top,bench_window_end_ns,44510.5
+kse_top,bench_window_start_ns,42214.4
+kse_top,cell_area_um2,3671.29
+kse_top,core_area_um2,121967
+kse_top,die_area_um2,122660
+kse_top,excepted_endpoints,4973
+kse_top,exceptions,27
+kse_top,hold_slack_ns,0.008668
+kse_top,max_delays_ns,14.545
+kse_top,period_ns,0.909
+kse_top,power_mw,362.569
+kse_top,setup_slack_ns,0.005232
+kse_top,synth_cells,16048
+kse_top,timed_endpoints,25936
+kse_top,wire_length_um,341463

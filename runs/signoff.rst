@@ -42,30 +42,25 @@ Fabric
 Top
 ---
 
-The top's whole run at commit 1d5121b passed every check that had ended when this record was written,
-among them::
+The top's whole run at commit 1d5121b ended open, with every failure on the pending list::
 
-   PASS  structure    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  bench        15 of 15 items passed
-   PASS  electrical   13 of 13 items passed
    PASS  slack        42 of 42 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  electrical   13 of 13 items passed
    PASS  power        4 of 4 items passed
            note: each kse_bank counts with the 87.04 mW of its own run
    PASS  mutants      2 of 2 items passed
-   PASS  rtl          7 of 7 items passed
-
-The same layout's run before it (configuration of commit 9e55582, stopped during DRC) failed these checks,
-which ``signoff/pending`` lists::
-
-   FAIL  clocks       15 of 16 items passed
-           fail port_skew/func/FF/clk: 0.049021 ns (at most 0.04545), u_config.cfg_addr[6]$_SDFFE_PP0P_/CLK at 0.2907, mean 0.2417; 2 of 210 port registers over
+           all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 256 of the die's 1280 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
    FAIL  ir           0 of 2 items passed
-           fail drop/VDD: 2.339 % (at most 1), 16.4 mV at u_bank1 (299.85, 193.86)
-           fail drop/VSS: 2.4886 % (at most 1), 17.4 mV at u_bank1 (300.042, 193.856)
+           drop/VDD: 2.339 % (at most 1), 16.4 mV at u_bank1 (299.85, 193.86)
+           drop/VSS: 2.4886 % (at most 1), 17.4 mV at u_bank1 (300.042, 193.856)
+   figures: synth_cells=16048 placed_cells=23985 setup_slack_ns=0.005232 hold_slack_ns=0.008668 power_mw=362.57
+   SIGNOFF OPEN kse_top (not signed off): 26 passed; open: crossings, ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-and ``signoff run signoff/kse_top.toml --only crossings`` with the configuration of commit 1d5121b failed::
+In the same run the port skew at FF and the reset synchronizer's structure failed as in the runs before it::
 
-   FAIL  crossings    13 of 14 items passed
-           fail reset/rst_n: rst_n to u_core_reset_sync.u_sync.first_stage: stage 2 of 3 (u_core_reset_sync.u_sync.q) must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset_sync.distributed[0], u_core_reset_sync.distributed[1], u_core_reset_sync.distributed[2] and 3 more
+   fail port_skew/func/FF/clk: 0.049021 ns (at most 0.04545), u_config.cfg_addr[6]$_SDFFE_PP0P_/CLK at 0.2907, mean 0.2417; 2 of 210 port registers over
+   fail reset/rst_n: rst_n to u_core_reset_sync.u_sync.first_stage: stage 2 of 3 (u_core_reset_sync.u_sync.q) must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset_sync.distributed[0], u_core_reset_sync.distributed[1], u_core_reset_sync.distributed[2] and 3 more

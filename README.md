@@ -35,18 +35,20 @@ are at SS with ideal clocks.
 | channels between partitions | at most 12 um | 3.68 to 11.88 um | `make layout-checks` at 0aec2fc |
 | layers | banks M1-M5, fabric M1-M6, top M7 | every level within its own (routing checks pass) | sign-off |
 | static IR drop | 2% per rail, 1% per level | bank 0.43%, fabric 0.24%, top 2.34% VDD and 2.49% VSS as sign-off models the partitions' power (open, see Status); added per rail 2.77% and 2.85% | sign-off; `make check-ir-sum` |
-| cells | about 116,000 | 118,424 synthesized (top 15,968, fabric 25,235, bank 19,288) | sign-off's `synth_cells` |
-| placed and routed cells | | placed: bank 21,245, fabric 29,435, top 18,343; routed: bank 24,682, fabric 34,520, top 23,985 cells in its final DEF | `make place-LEVEL` reports at 0aec2fc; sign-off's `placed_cells` |
+| cells | about 116,000 | 118,386 synthesized (top 16,048, fabric 25,235, bank 19,288) | sign-off's `synth_cells` and `all_levels_cells` |
+| placed and routed cells | | placed: bank 21,245, fabric 29,435, top 18,343; routed: bank 24,682, fabric 34,520, top 23,985 | `make place-LEVEL` reports at 0aec2fc; sign-off's `placed_cells` |
 | scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 | `make check-scan-LEVEL` at 0aec2fc |
 | four-state reset | no unknown control output | 17 control ports known | `make check-reset-x` at 0aec2fc |
-| mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, fabric 30 and 20, top both bars met | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, fabric 30 and 20, top 29 and 19 | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
-| DRC and LVS | no class beyond a stock block's | bank and fabric clean; top LVS clean; DRC run in the top's whole sign-off, see `runs/signoff.rst` | sign-off |
+| DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on 256 of 1,280 windows) | sign-off |
 
 ## Status
 
 Not signed off. The bank and the fabric each end their whole sign-off run with SIGNOFF PASS. The top's whole
-run fails only on the items that `signoff/pending` lists, and two of the project's own checks fail (below).
+run ends with SIGNOFF OPEN: 26 checks pass (DRC, LVS, slack, electrical, levels and the throughput goal among
+them), and crossings, ir and clocks fail only on the items that `signoff/pending` lists. Two of the project's
+own checks fail (below).
 
 RTL freeze is declared at commit 9c03658, the last RTL change, with the partition outlines, pins and die
 outline frozen. Each level's outline (`die_area_um2` in sign-off) and the utilization of its core (cells, taps and macros):
@@ -55,7 +57,7 @@ outline frozen. Each level's outline (`die_area_um2` in sign-off) and the utiliz
 |---|---|---|---|
 | `kse_bank` | 179.280 x 120.960 um | 21,686 | 49.0% |
 | `kse_fabric` | 179.280 x 63.180 um | 11,327 | 47.8% |
-| `kse_top` | 390.960 x 313.740 um | 122,660 | 83.2% with the partitions as macros |
+| `kse_top` | 390.960 x 313.740 um | 122,660 | 83.5% with the partitions as macros |
 
 After freeze an RTL change needs a reason from a report, a review or a failing test.
 
