@@ -716,83 +716,102 @@ area.
 Floorplan
 =========
 
-The die is about 369 x 295 um. We derive it from the partitions' areas as
-first estimated for a buffer depth of 4. At depth 6 the routers grow, and the
-outlines are set from the placed areas at that depth.
+The outlines are sized from the areas measured on the first routed layouts
+(commit 0aec2fc, ``make final-kse_bank final-kse_fabric``, areas from
+``scripts/check_floorplan.py``), and ``flow/floorplan/floorplan.py`` prints the
+arithmetic below with every run. Utilization counts cells, taps and macros
+over the core of the routed database.
 
-A bank holds 8 x 702.2 + 4 x 280.9 = 6,740 um2 of macros and about 4,400 um2 of
-placed cells, counted after taps, hold buffers, the clock tree and repair. At
-52% utilization it needs (6,740 + 4,400) / 0.52 = 21,400 um2, which we shape
-as 172 x 124 um. The fabric needs about 6,600 um2, which at 50% holds about
-3,100 um2 of cells in the area outside the 400 um2 keep-out, and we shape it
-as 172 x 38 um. Four banks and the fabric take 92,200 um2. With the top's own
-logic and the channels, the die comes to about 108,600 um2, and at 1.25:1 that
-is 369 x 295 um. Utilization is counted as cells, taps and macros over the
-core area on the routed database.
+A bank holds 6,742 um2 of macros (8 x 702.2 + 4 x 280.9), 3,635 um2 of cells
+and 97 um2 of taps, 10,474 um2 in all. At 52% that needs 20,142 um2 of core.
+The fabric holds 5,254 um2 of cells and 41 um2 of taps. Its 50% is counted over
+the core less the 400 um2 keep-out, where no cell can stand, so it needs
+5,295 / 0.5 + 400 = 10,990 um2 of core. Both partitions have the same width,
+so that they stack in one column, and each core is rounded up to whole pairs
+of rows (0.54 um).
 
-The west column holds bank N0, the fabric and bank S0, stacked with 4 um
-channels, which is 124 + 4 + 38 + 4 + 124 = 294 um of the 295 um height. The
-east column holds banks N1 and S1 with a 12 um channel between them, 260 um
-tall, and the columns are 12 um apart. The top's own logic sits in a west
-strip 13 um wide (intake, lanes, APB), a north strip 35 um tall over the east
-column (tag tracker, result output, score pins) and the channels. The widths
-add up as 13 + 172 + 12 + 172 = 369 um. Reads and APB enter on the west edge,
-and scores leave on the north edge.
+The top is two columns. The west column holds bank N0, the fabric and bank S0
+with 3.78 um channels, and the east column holds banks N1 and S1 with an
+11.88 um channel between them and a north strip above them for the tag
+tracker, the result output and the score pins. A west strip of 19.872 um holds
+the intake, lanes and APB side, and the columns are 11.682 um apart. We solve
+for the column width that makes the die 1.25 times as wide as it is tall,
+which gives 175.29 um, and put it on the 0.432 um placement grid.
+
+.. table:: Outlines
+
+   ==============  ==================  ===========  ==========  ===========
+   Level           Outline (um)        Die (um2)    Core (um2)  Utilization
+   ==============  ==================  ===========  ==========  ===========
+   ``kse_bank``    175.392 x 116.640   20,458       20,168      51.9%
+   ``kse_fabric``  175.392 x 64.260    11,271       11,027      49.4%
+   ``kse_top``     383.184 x 306.180   117,323
+   ==============  ==================  ===========  ==========  ===========
+
+The fabric's utilization in the table is over its core less the keep-out
+(47.6% over the whole core), from the routed fabric of the first run at these
+outlines. The bank's is the sizing figure, and the routed figures of the
+signed-off run are in the README. The die of the top is 19.872 + 2 x 175.392
++ 11.682 + 0.432 = 383.184 um wide and 2 x 116.640 + 64.260 + 2 x 3.780 + 2 x
+0.540 = 306.180 um tall, which is 1.251:1.
 
 .. table:: Placement (origin at the south-west corner of the die, um)
 
-   ==========================  ==========  ==============  ===========
-   Block                       x           y               Orientation
-   ==========================  ==========  ==============  ===========
-   strip for intake and lanes  0 to 13     0 to 295
-   S0                          13 to 185   0 to 124        FS
-   fabric                      13 to 185   128 to 166
-   N0                          13 to 185   170 to 294      N
-   S1                          197 to 369  0 to 124        S
-   N1                          197 to 369  136 to 260      FN
-   north strip                 197 to 369  260 to 295
-   keep-out                    113 to 133  137.5 to 157.5
-   ==========================  ==========  ==============  ===========
+   ==========================  ==================  ==================  ===========
+   Block                       x                   y                   Orientation
+   ==========================  ==================  ==================  ===========
+   strip for intake and lanes  0 to 19.872         0 to 306.180
+   S0 (``u_bank3``)            19.872 to 195.264   0.540 to 117.180    FS
+   fabric (``u_fabric``)       19.872 to 195.264   120.960 to 185.220  N
+   N0 (``u_bank0``)            19.872 to 195.264   189.000 to 305.640  N
+   S1 (``u_bank2``)            206.946 to 382.338  0.540 to 117.180    S
+   N1 (``u_bank1``)            206.946 to 382.338  129.060 to 245.700  FN
+   north strip                 206.946 to 382.338  245.700 to 305.640
+   keep-out                    117.710 to 137.710  143.090 to 163.090
+   ==========================  ==================  ==================  ===========
+
+The fabric's y position is held to a 0.192 um grid, a multiple of the M4 and
+M6 pitches, so that its side pins stay on the top's tracks. The east banks
+are shifted by half an M3 pitch for the same reason, since they are mirrored.
 
 The chip's process and voltage monitor is a 20 x 20 um keep-out of cells and
-M1 to M5, centred at (W/3, H/2), which is (123, 147.5). That is inside the
-fabric, where the fabric belongs anyway. Moving the fabric away would open a
-gap of more than 12 um between N0 and S0, so the fabric spans the column and
-carries the keep-out as a placement blockage and an M1 to M5 routing blockage
-in its own layout. The keep-out leaves 9.5 um of rows below it and 8.5 um
-above. Its centre is snapped to the placement site grid, and its fit to the
-chip's monitor grid is settled at integration.
+M1 to M5, centred at (W/3, H/2) of the die and snapped to the placement site,
+which is (127.710, 153.090). That is inside the fabric, at (97.838, 22.130)
+to (117.838, 42.130) in the fabric's own frame, with 21.6 um of rows below and
+above it. The fabric carries the keep-out as a placement blockage and an M1 to
+M5 routing blockage in its own layout. Its fit to the chip's monitor grid is
+settled at integration.
 
-The stage-one routers sit east of the keep-out, near all four banks' pins. At
-depth 6 their input buffers and output registers hold 3,648 + 16 x 38 = 4,256
-flops, some 1,560 um2 as scan flops, which is more than the 52 x 38 um east of
-the keep-out holds at 50% (990 um2). Their input buffers therefore extend west
-through the rows above and below the keep-out, where the lane inputs arrive,
-and the allocators and output registers stay east.
+The stage-one routers sit east of the keep-out, near all four banks' pins, and
+their input buffers extend west above and below the keep-out, where the lane
+inputs arrive.
 
 All banks use one abstract with their pins on one long edge near one end. The
 orientations (N0 N, S0 FS, N1 FN, S1 S) turn every bank's pins toward the
-fabric or toward the N1 to S1 channel, clustered at the column boundary, so
-the west column's banks face the routers across 4 um and the east column's
-banks face them across the 12 um gap. Inside a bank the 12 macros sit away
-from the pin edge with their own pin edges toward the sub-bank logic, and the
-stage-two router sits at the pin edge.
+fabric or toward the column gap, clustered at the column boundary, so the west
+column's banks face the routers across 3.78 um and the east column's banks
+face them across the 11.682 um gap. Inside a bank the 12 macros sit at the
+edge away from the pins, four slices of two bucket RAMs and a counter RAM with
+their pin edges toward the sub-bank logic, and the stage-two router sits at
+the pin edge.
 
 .. table:: Partition pins
 
    ==============  =====  =====================================================
    Partition       Pins   Placement
    ==============  =====  =====================================================
-   ``kse_bank``    420    one long edge near one end, about 80 um at four M5
-                          tracks (0.192 um)
-   ``kse_fabric``  1,633  the 640 ``lane_`` pins at the west end, the ``fwd_``,
-                          ``rev_`` and ``score_`` pins at the east end
+   ``kse_bank``    420    south edge from its east end, M3 at every fourth
+                          track (0.144 um), 226 to the fabric and 194 to the
+                          top
+   ``kse_fabric``  1,633  640 ``lane_`` pins on the west edge (M4 and M6),
+                          banks N0 and S0 with the scores and control on the
+                          north and south edges east of the keep-out (M3),
+                          banks N1 and S1 on the east edge (M4 and M6)
    ==============  =====  =====================================================
 
-The fabric's west edge is only 38 um tall, so the ``lane_`` pins also use the
-west ends of its north and south edges, and the top reaches them over the
-banks on M6 and M7. Outlines and pins are set from the first placed areas and
-frozen at RTL freeze, when each level gets a goal on its die area.
+The outlines, channels, keep-out and pins above are frozen, and each level has
+a goal on its die area: bank at most 20,550 um2, fabric at most 11,330 um2 and
+top at most 118,500 um2.
 
 Layers and power
 ================
@@ -829,7 +848,7 @@ Budgets
    Scores (``m_axis_``)  365 ps input and output delay
    APB                   4 ns each way on ``pclk``
    SLVT                  at most 25% of cells
-   Utilization           bank 52%, fabric 50%
+   Utilization           bank 52%, fabric 50% of the core less the keep-out
    Channels              at most 12 um
    IR drop               1% a level, 2% in all
    Throughput            11 k-mers a cycle

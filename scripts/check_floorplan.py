@@ -86,11 +86,21 @@ def check_utilization(block, plan):
             cells += area
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / 1e6
-    value = (cells + taps + macros) / core_area
+    used = cells + taps + macros
+    value = used / core_area
     limit = plan["utilization_limit"]
-    report("utilization", value <= limit,
-           f"{100 * value:.1f}% (cells {cells:,.0f}, taps {taps:,.0f}, macros {macros:,.0f} over core {core_area:,.0f}"
-           f" um2), limit {100 * limit:.0f}%")
+    detail = f"cells {cells:,.0f}, taps {taps:,.0f}, macros {macros:,.0f} over core {core_area:,.0f} um2"
+
+    # The fabric's limit counts the core less the keep-out, where no cell may stand
+    if "keepout_um" in plan:
+        left, bottom, right, top = plan["keepout_um"]
+        keepout_area = (right - left) * (top - bottom)
+        free_value = used / (core_area - keepout_area)
+        report("utilization", free_value <= limit,
+               f"{100 * free_value:.1f}% over the core less the {keepout_area:,.0f} um2 keep-out,"
+               f" {100 * value:.1f}% over the whole core ({detail}), limit {100 * limit:.0f}% less the keep-out")
+        return
+    report("utilization", value <= limit, f"{100 * value:.1f}% ({detail}), limit {100 * limit:.0f}%")
 
 
 def wire_shapes(net):

@@ -35,22 +35,15 @@ BANK_MACRO_AREA_UM2 = SUBBANKS * (
 BANK_UTILIZATION = 0.52
 FABRIC_UTILIZATION = 0.50
 
-# Cells and taps placed at buffer depth 6, grown by the tree, timing and hold repair up to routing
-BANK_PLACED_AREA_UM2 = 3400.0
-FABRIC_PLACED_AREA_UM2 = 4788.0
-ROUTED_GROWTH = 1.15
+# Areas on the routed layouts of 0aec2fc (make final-kse_bank final-kse_fabric, check_floorplan.py):
+# the bank's cells, taps and macros, and the fabric's cells and taps
+BANK_ROUTED_AREA_UM2 = 10474.0
+FABRIC_ROUTED_AREA_UM2 = 5295.0
 
-# Hold buffers at the macros: 8 x 74 + 4 x 144 data inputs, room for five BUFx2 (0.0729 um2) each
-MACRO_DATA_INPUTS = SUBBANKS * (BUCKET_RAMS_PER_SUBBANK * 74 + 144)
-HOLD_BUFFERS_PER_INPUT = 5
-HOLD_BUFFER_AREA_UM2 = 0.0729
-
-BANK_CELL_AREA_UM2 = (BANK_PLACED_AREA_UM2 * ROUTED_GROWTH
-                      + MACRO_DATA_INPUTS * HOLD_BUFFERS_PER_INPUT * HOLD_BUFFER_AREA_UM2)
-FABRIC_CELL_AREA_UM2 = FABRIC_PLACED_AREA_UM2 * ROUTED_GROWTH
-
-# Monitor keep-out, centred at a third of the die width on the midline
+# Monitor keep-out, centred at a third of the die width on the midline. The fabric's 50% is counted over
+# its core less the keep-out.
 KEEPOUT_SIZE = 20000
+KEEPOUT_AREA_UM2 = (KEEPOUT_SIZE / 1000) ** 2
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 
 # Top
@@ -162,15 +155,12 @@ class Plan:
         self.notes.append(text)
 
     def size_columns(self):
-        bank_core_um2 = (BANK_MACRO_AREA_UM2 + BANK_CELL_AREA_UM2) / BANK_UTILIZATION
-        fabric_core_um2 = FABRIC_CELL_AREA_UM2 / FABRIC_UTILIZATION
-        self.note(f"bank cells at routing: {BANK_PLACED_AREA_UM2:,.0f} x {ROUTED_GROWTH} + {MACRO_DATA_INPUTS:,} x"
-                  f" {HOLD_BUFFERS_PER_INPUT} x {HOLD_BUFFER_AREA_UM2} = {BANK_CELL_AREA_UM2:,.0f} um2")
-        self.note(f"bank core: ({BANK_MACRO_AREA_UM2:,.1f} + {BANK_CELL_AREA_UM2:,.0f}) / {BANK_UTILIZATION}"
-                  f" = {bank_core_um2:,.0f} um2")
-        self.note(f"fabric cells at routing: {FABRIC_PLACED_AREA_UM2:,.0f} x {ROUTED_GROWTH}"
-                  f" = {FABRIC_CELL_AREA_UM2:,.0f} um2")
-        self.note(f"fabric core: {FABRIC_CELL_AREA_UM2:,.0f} / {FABRIC_UTILIZATION} = {fabric_core_um2:,.0f} um2")
+        bank_core_um2 = BANK_ROUTED_AREA_UM2 / BANK_UTILIZATION
+        fabric_core_um2 = FABRIC_ROUTED_AREA_UM2 / FABRIC_UTILIZATION + KEEPOUT_AREA_UM2
+        self.note(f"bank core: {BANK_ROUTED_AREA_UM2:,.0f} um2 of routed cells, taps and macros"
+                  f" ({BANK_MACRO_AREA_UM2:,.1f} of them macros) / {BANK_UTILIZATION} = {bank_core_um2:,.0f} um2")
+        self.note(f"fabric core: {FABRIC_ROUTED_AREA_UM2:,.0f} um2 of routed cells and taps / {FABRIC_UTILIZATION}"
+                  f" + {KEEPOUT_AREA_UM2:,.0f} um2 of keep-out = {fabric_core_um2:,.0f} um2")
 
         # Column width w from W = 1.25 H, W = strip + 2 w + gap, H = 2 banks + fabric + 2 channels,
         # where the strip holds the west logic over the column's height
