@@ -417,8 +417,8 @@ No port takes a transfer while the logic behind it is in reset.
 ``rst_n`` must stay low for at least four ``clk`` periods and ``presetn`` for
 at least one ``pclk`` period. The core's registers take the reset at the
 first edge after the pin falls that the reset tree reaches, which the timing
-constraints bound to four periods, and the core leaves reset three ``clk``
-edges after ``rst_n`` rises. A core reset clears every read in flight, tag,
+constraints bound to four periods, and the core leaves reset on the fourth
+``clk`` edge after ``rst_n`` rises. A core reset clears every read in flight, tag,
 lane, router buffer, touched bit and queue, and returns ``CTRL``, ``POSITION`` and the table data registers
 to their reset values. The bucket tables keep their contents. A sender that
 was in the middle of a read when the core reset must start again at a read

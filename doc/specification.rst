@@ -620,15 +620,35 @@ with ``apb_pslverr`` while the core is in reset or when the core enters reset
 during the access.
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
-through a ``kse_sync``. In the core, the synchronizer's third stage has six
-copies, one for the top's own core logic and one for each partition's
-synchronous ``rst_n``. They load the same value on the same edge, so all core
-logic leaves reset together, and each copy is placed beside its loads so that
-no reset net crosses the die in one cycle. Only ``kse_sync`` flops have
-asynchronous resets, because ASAP7 has no scan flop with one. A clock gate's
-enable includes the reset, so gated registers see it. In ``test_mode`` the
-synchronizers' reset outputs are bypassed by the ``rst_n`` and ``presetn``
-pins.
+through ``kse_reset_sync``: three stages, all cleared by the pin, and behind the
+third stage one plain distribution flop for each part of the reset tree. The
+core has six, one for the top's own core logic and one for each partition's
+synchronous ``rst_n``, and the APB side has one. The distribution flops load
+the third stage on the same edge, so all core logic leaves reset together,
+and each is placed beside its loads so that no reset net crosses the die in
+one cycle. Only the synchronizer stages have asynchronous resets, because
+ASAP7 has no scan flop with one. A clock gate's enable includes the reset, so
+gated registers see it. In ``test_mode`` the synchronizers' reset outputs are
+bypassed by the ``rst_n`` and ``presetn`` pins.
+
+.. table:: Core reset timing
+
+   =====================================  =====================================
+   Edge                                   Reset tree of the core and partitions
+   =====================================  =====================================
+   ``rst_n`` falls                        ports closed at once by the pin
+   first rising ``clk`` edge after that   asserted, registers take it at the
+                                          next edge
+   fourth rising edge after ``rst_n``     released on every branch, so the
+   rises                                  fifth edge is the first normal one
+   =====================================  =====================================
+
+The release comes one cycle later than with the two-stage synchronizer of the
+first layouts, where the third stage itself fed the tree. The distribution
+flops enter reset on the first edge after the pin falls, because they have no
+asynchronous clear. Nothing moves in that cycle, since the ports are closed
+by the pin itself (below). The APB side's ``apb_rst_n`` follows the same
+sequence on ``pclk``.
 
 A core reset alone clears every read in flight, every tag, lane, router buffer,
 counter touched bit and queue. ``CTRL``, ``POSITION`` and the table data
@@ -637,7 +657,7 @@ because they are SRAM. After the reset the intake takes its next beat as a
 first beat, and it takes none until software sets ``CTRL.run``.
 
 An APB reset alone ends the APB side's access and changes no core register.
-The APB side stays in reset for at least two ``pclk`` cycles (20 ns) after
+The APB side stays in reset for at least four ``pclk`` cycles (40 ns) after
 ``presetn`` rises, while the core needs about three ``clk`` cycles (under 3
 ns) to see ``req`` fall and drop ``ack``. The core is therefore ready for the
 next access before the APB side can start one.

@@ -1,4 +1,5 @@
-// Reset synchronizer with copies of its distribution stage, bypassed by the pin in test mode
+// Reset synchronizer: three stages, then copies of the released reset for the parts of the reset tree,
+// bypassed by the pin in test mode
 module kse_reset_sync #(
   parameter int COPIES = 1
 ) (
@@ -8,26 +9,30 @@ module kse_reset_sync #(
   output logic [COPIES-1:0] sync_rst_n
 );
 
-  logic released;
+  logic second_stage;
+  logic third_stage;
   logic [COPIES-1:0] distributed;
 
   kse_sync u_sync (
     .clk (clk),
     .rst_n (rst_n),
     .d (1'b1),
-    .q (released)
+    .q (second_stage)
   );
 
-  // Distribution stage
-  // Each copy drives one part of the reset tree, so that it can sit beside its loads and every part still
-  // leaves reset on the same edge. The copies are cleared by the pin with the two stages ahead of them, so the
-  // logic behind them sees the reset from the moment the pin falls and not only from the next clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      distributed <= '0;
+      third_stage <= 1'b0;
     else
-      distributed <= {COPIES{released}};
+      third_stage <= second_stage;
   end
+
+  // Distribution
+  // Each copy drives one part of the reset tree and can sit beside its loads, and all of them load the
+  // third stage on the same edge. They are plain flops, so they enter reset on the first edge after the pin
+  // falls, while the ports stay closed by the pin itself.
+  always_ff @(posedge clk)
+    distributed <= {COPIES{third_stage}};
 
   assign sync_rst_n = test_mode ? {COPIES{rst_n}} : distributed;
 

@@ -72,21 +72,21 @@ from = ["rst_n"]
 to = ["u_config.*"]
 reason = "the core reset pin clears the request synchronizer with the core, so a request seen before a core reset is dropped at once; the registers behind it are in reset while the pin is low"
 
-# The third stage of the core reset synchronizer opens the lanes' clock gates, so that gated registers see
-# the reset, and drives the partitions' rst_n pins, behind which each partition takes it as a synchronous
+# The core reset synchronizer's distribution flops open the lanes' clock gates, so that gated registers see
+# the reset, and drive the partitions' rst_n pins, behind which each partition takes it as a synchronous
 # reset. Neither is a flip-flop of this level.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["g_lane*", "u_bank*", "u_fabric"]
-reason = "reset tree from the synchronizer's third stage into clock gate enables and the partitions' synchronous rst_n pins"
+reason = "reset tree from the synchronizer's distribution flops into clock gate enables and the partitions' synchronous rst_n pins"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 stages = 3
-reason = "reset pins, released through kse_reset_sync in each domain, whose third stage drives the reset tree"
+reason = "reset pins, released through the three stages of kse_reset_sync in each domain, whose third stage feeds the distribution flops of the reset tree"
 
 # While shifting, test_mode bypasses the reset synchronizers, so the pins drive the reset trees directly.
 [[crossing]]
