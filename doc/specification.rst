@@ -620,15 +620,17 @@ with ``apb_pslverr`` while the core is in reset or when the core enters reset
 during the access.
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
-through ``kse_reset_sync``: three stages, all cleared by the pin, and behind the
-third stage one plain distribution flop for each part of the reset tree. The
-core has six, one for the top's own core logic and one for each partition's
-synchronous ``rst_n``, and the APB side has one. The distribution flops load
+through ``kse_reset_sync``: three stages, and behind the third stage one
+distribution flop for each part of the reset tree, all cleared by the pin. The
+core has six distribution flops, one for the top's own core logic and one for
+each partition's synchronous ``rst_n``, and the APB side has one. They load
 the third stage on the same edge, so all core logic leaves reset together,
 and each is placed beside its loads so that no reset net crosses the die in
-one cycle. Only the synchronizer stages have asynchronous resets, because
-ASAP7 has no scan flop with one. A clock gate's enable includes the reset, so
-gated registers see it. In ``test_mode`` the synchronizers' reset outputs are
+one cycle. Since the pin clears them, the tree is asserted at once. They are
+released while their input is still the third stage's 0, so the release
+cannot upset them. Only these flops have asynchronous resets, because ASAP7
+has no scan flop with one. A clock gate's enable includes the reset, so gated
+registers see it. In ``test_mode`` the synchronizers' reset outputs are
 bypassed by the ``rst_n`` and ``presetn`` pins.
 
 .. table:: Core reset timing
@@ -636,19 +638,15 @@ bypassed by the ``rst_n`` and ``presetn`` pins.
    =====================================  =====================================
    Edge                                   Reset tree of the core and partitions
    =====================================  =====================================
-   ``rst_n`` falls                        ports closed at once by the pin
-   first rising ``clk`` edge after that   asserted, registers take it at the
-                                          next edge
+   ``rst_n`` falls                        asserted at once, and the ports are
+                                          closed by the pin
    fourth rising edge after ``rst_n``     released on every branch, so the
    rises                                  fifth edge is the first normal one
    =====================================  =====================================
 
 The release comes one cycle later than with the two-stage synchronizer of the
-first layouts, where the third stage itself fed the tree. The distribution
-flops enter reset on the first edge after the pin falls, because they have no
-asynchronous clear. Nothing moves in that cycle, since the ports are closed
-by the pin itself (below). The APB side's ``apb_rst_n`` follows the same
-sequence on ``pclk``.
+first layouts, where the third stage itself fed the tree. The APB side's
+``apb_rst_n`` follows the same sequence on ``pclk``.
 
 A core reset alone clears every read in flight, every tag, lane, router buffer,
 counter touched bit and queue. ``CTRL``, ``POSITION`` and the table data

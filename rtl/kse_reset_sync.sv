@@ -29,10 +29,15 @@ module kse_reset_sync #(
 
   // Distribution
   // Each copy drives one part of the reset tree and can sit beside its loads, and all of them load the
-  // third stage on the same edge. They are plain flops, so they enter reset on the first edge after the pin
-  // falls, while the ports stay closed by the pin itself.
-  always_ff @(posedge clk)
-    distributed <= {COPIES{third_stage}};
+  // third stage on the same edge. The pin clears them too, so that the tree is asserted at once, also before
+  // the first clock edge. Their D input is still 0 when the pin releases them, so the release cannot upset
+  // them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      distributed <= '0;
+    else
+      distributed <= {COPIES{third_stage}};
+  end
 
   assign sync_rst_n = test_mode ? {COPIES{rst_n}} : distributed;
 

@@ -81,6 +81,15 @@ from = ["rst_n"]
 to = ["g_lane*", "u_bank*", "u_fabric"]
 reason = "reset tree from the synchronizer's distribution flops into clock gate enables and the partitions' synchronous rst_n pins"
 
+# The distribution flops behind each synchronizer's third stage are cleared by the pin as well. When the pin
+# rises their D input is the third stage's 0, so the release of the clear does not change them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset_sync.distributed*", "u_apb_reset_sync.distributed*"]
+modes = ["func"]
+reason = "the pin clears the reset tree's distribution flops at once; their D is the third stage's 0 when it rises, so the release is synchronous"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
