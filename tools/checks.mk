@@ -14,6 +14,14 @@ kse_check_flat_timing = timeout $(KSE_FLAT_TIMEOUT) $(kse_check_layout) $(KSE_CH
   grep '^\(PASS\|FAIL\) ' $(1) || { tail -n 20 $(1); echo "FAIL flat timing: exit $$status without a verdict, see $(1)"; }; \
   test $$status -eq 0 && grep -q '^PASS ' $(1) && ! grep -q '^FAIL ' $(1)
 
+# Flat timing on a bad input: $(1) log, $(2) report, $(3) setup or hold, $(4) port
+# It passes only when the script ends with its FAIL verdict and the worst path starts at that port.
+kse_check_flat_timing_fails = timeout $(KSE_FLAT_TIMEOUT) $(kse_check_layout) $(KSE_CHECKS_ROOT)/scripts/flat_timing.tcl \
+  > $(1) 2>&1; status=$$?; \
+  grep '^\(PASS\|FAIL\) ' $(1) || tail -n 20 $(1); grep '^worst $(3) path ' $(2); \
+  test $$status -eq 1 && grep -q '^FAIL .*: worst $(3) slack ' $(1) && ! grep -q '^PASS ' $(1) && \
+  grep -qF 'worst $(3) path from $(4) to ' $(2) && echo "flat timing failed on $(4), as this case expects"
+
 # A check passes only when the simulator exits 0, the testbench printed its PASS line and no line failed.
 # Only the first ten of the simulator's errors are shown, since a broken design repeats them every cycle.
 kse_check_result = status=$$?; \
