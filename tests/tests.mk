@@ -101,16 +101,26 @@ KSE_FLAT_PARTS := $(KSE_FLAT_PARTS_$(KSE_FLAT_TOP))
 kse_flat_instance = $(word 1,$(subst :, ,$(1)))
 kse_flat_level = $(word 2,$(subst :, ,$(1)))
 KSE_FLAT_LEVELS := $(KSE_FLAT_TOP) $(sort $(foreach part,$(KSE_FLAT_PARTS),$(call kse_flat_level,$(part))))
-KSE_FLAT_OUT := $(KSE_CHECKS_BUILD)/flat_timing/$(KSE_FLAT_TOP)
+KSE_FLAT_OUT ?= $(KSE_CHECKS_BUILD)/flat_timing/$(KSE_FLAT_TOP)
 KSE_FLAT_SESSIONS := $(foreach corner,slow fast,$(foreach mode,func shift,check-flat-timing-$(corner)-$(mode)))
 # The layout and parasitics are those that sign-off extracted in each level's whole run.
+# KSE_FLAT_NETLIST_LEVEL and KSE_FLAT_SPEF_LEVEL point one level at other files, such as a saved 6_final.v
+# and 6_final.spef. ASAP7 has one RC set, so a single SPEF stands for both corners.
 KSE_FLAT_RUNS ?= $(KSE_CHECKS_ROOT)/build/signoff
-kse_flat_netlist = $(KSE_FLAT_RUNS)/$(1)/layout/final.v
-kse_flat_spef = $(KSE_FLAT_RUNS)/$(1)/parasitics/$(kse_corner_tag_$(2)).spef
+kse_flat_netlist = $(or $(KSE_FLAT_NETLIST_$(1)),$(KSE_FLAT_RUNS)/$(1)/layout/final.v)
+kse_flat_spef = $(or $(KSE_FLAT_SPEF_$(1)),$(KSE_FLAT_RUNS)/$(1)/parasitics/$(kse_corner_tag_$(2)).spef)
 
 # Cell libraries of every level come first, since the first one read sets the units, and the macros last.
 kse_flat_libs = $(sort $(foreach level,$(KSE_FLAT_LEVELS),$(call kse_corner_libs,$(level),$(kse_corner_tag_$(1))))) \
   $(sort $(foreach level,$(KSE_FLAT_LEVELS),$(KSE_MACRO_LIBS_$(level))))
+
+# Inputs of one session: $(1) corner, $(2) mode, $(3) SDC, $(4) report
+kse_flat_env = KSE_FLAT_TOP=$(KSE_FLAT_TOP) KSE_CORNER=$(1) KSE_MODE=$(2) \
+  KSE_LIBS='$(call kse_flat_libs,$(1))' \
+  KSE_NETLISTS='$(foreach level,$(KSE_FLAT_LEVELS),$(call kse_flat_netlist,$(level)))' \
+  KSE_SPEF=$(call kse_flat_spef,$(KSE_FLAT_TOP),$(1)) \
+  KSE_PARTITION_SPEFS='$(foreach part,$(KSE_FLAT_PARTS),$(call kse_flat_instance,$(part))=$(call kse_flat_spef,$(call kse_flat_level,$(part)),$(1)))' \
+  KSE_SDC=$(3) KSE_REPORT=$(4)
 
 # One session: $(1) corner, $(2) mode
 define kse_flat_rules
@@ -118,17 +128,23 @@ define kse_flat_rules
 check-flat-timing-$(1)-$(2):
 	mkdir -p $(KSE_FLAT_OUT)
 	rm -f $(KSE_FLAT_OUT)/$(1)_$(2).rpt
-	KSE_FLAT_TOP=$(KSE_FLAT_TOP) KSE_CORNER=$(1) KSE_MODE=$(2) \
-	KSE_LIBS='$(call kse_flat_libs,$(1))' \
-	KSE_NETLISTS='$(foreach level,$(KSE_FLAT_LEVELS),$(call kse_flat_netlist,$(level)))' \
-	KSE_SPEF=$(call kse_flat_spef,$(KSE_FLAT_TOP),$(1)) \
-	KSE_PARTITION_SPEFS='$(foreach part,$(KSE_FLAT_PARTS),$(call kse_flat_instance,$(part))=$(call kse_flat_spef,$(call kse_flat_level,$(part)),$(1)))' \
-	KSE_SDC=$(KSE_CHECKS_ROOT)/constraints/$(KSE_FLAT_TOP).$(2).sdc \
-	KSE_REPORT=$(KSE_FLAT_OUT)/$(1)_$(2).rpt \
+	$$(call kse_flat_env,$(1),$(2),$(KSE_CHECKS_ROOT)/constraints/$(KSE_FLAT_TOP).$(2).sdc,$(KSE_FLAT_OUT)/$(1)_$(2).rpt) \
 	$$(call kse_check_flat_timing,$(KSE_FLAT_OUT)/$(1)_$(2).log)
 endef
 
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call kse_flat_rules,$(corner),$(mode)))))
+
+# Bad input
+# The top's func SDC with the hold budget of s_axis_tdata[27] moved 100 ps early must fail at FF, with
+# the worst path starting at that port.
+KSE_FLAT_CASE_SDC := $(KSE_CHECKS_ROOT)/tests/cases/flat_timing/kse_top.func.early_tdata.sdc
+KSE_FLAT_CASE_OUT := $(KSE_FLAT_OUT)/early_tdata
+.PHONY: check-flat-timing-case
+check-flat-timing-case:
+	mkdir -p $(KSE_FLAT_CASE_OUT)
+	rm -f $(KSE_FLAT_CASE_OUT)/fast_func.rpt
+	$(call kse_flat_env,fast,func,$(KSE_FLAT_CASE_SDC),$(KSE_FLAT_CASE_OUT)/fast_func.rpt) \
+	$(call kse_check_flat_timing_fails,$(KSE_FLAT_CASE_OUT)/fast_func.log,$(KSE_FLAT_CASE_OUT)/fast_func.rpt,hold,s_axis_tdata[27])
 
 # IR drop
 # The top's drop and the worst partition's drop add on each rail, against the specification's 2%.
