@@ -30,6 +30,13 @@ export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/legalize.tcl
 export POST_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/place_repair.tcl
 
+# Clock tree
+# Port registers that the tree reaches more than this far from the mean arrival at either corner get a leaf
+# of their own after the tree (flow/hooks/post_cts.tcl). The placement estimate read them between 5 ps
+# nearer to and 9 ps further from the mean than sign-off did on the routed layout, so 35 ps here keeps them
+# inside the window of 45 ps.
+export KSE_PORT_ARRIVAL_PS = 35
+
 # Global route
 # The routes over the partitions can only be buffered beside them, and the repair after global routing
 # put 11,805 buffers into the west strip and the channels, which then overflowed. Timing was repaired after
