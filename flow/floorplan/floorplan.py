@@ -643,7 +643,7 @@ def write_pdn(plan, level, folder):
             "add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
             "add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
             "add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08",
-            "add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08",
+            "add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 1.08",
             "add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.16",
             "add_pdn_connect -grid core -layers {M1 M2}",
             "add_pdn_connect -grid core -layers {M2 M5}",
