@@ -61,7 +61,8 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=hotspot"
+      "+test=hotspot",
+      "+test=drain_timing"
     ],
     "instance": "dut.u_bank0",
     "timescale": "1ns/1ps"

@@ -72,7 +72,8 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=hotspot"
+      "+test=hotspot",
+      "+test=drain_timing"
     ],
     "timescale": "1ns/1ps"
   },

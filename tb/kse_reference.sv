@@ -52,6 +52,7 @@ package kse_reference;
     longint result_cycle;
     longint result_end_cycle;
     int last_beat_delay;
+    longint offer_cycle;
 
     function int length();
       return bases.size();

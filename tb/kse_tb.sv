@@ -161,6 +161,11 @@ module kse_tb;
   bit ready_level = 1'b1;
 
   bit result_held = 1'b0;
+  bit expect_first_beat = 1'b0;
+  bit run_reset = 1'b0;
+  longint release_edge = 0;
+  longint beats_in_apb_reset = 0;
+  longint results_in_apb_reset = 0;
   logic [63:0] held_data = '0;
   logic held_last = 1'b0;
 
@@ -273,11 +278,25 @@ module kse_tb;
       finish_run();
     end
 
-    if (!rst_n) begin
-      if (s_axis_tvalid && s_axis_tready)
-        fail("s_axis beat accepted while rst_n is asserted");
-      if (m_axis_tvalid)
-        fail("m_axis_tvalid high while rst_n is asserted");
+    // Both streams are closed by the pin in every cycle of a core reset, and once a reset has reached a clk
+    // edge the intake stays closed until software sets CTRL.run again. A pulse that reaches no edge is shorter
+    // than the four periods that rst_n must stay low, and is not held to the second rule.
+    if (!rst_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("rst_n asserted: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+    if (!rst_n)
+      run_reset = 1'b1;
+    else if (run_reset && s_axis_tready === 1'b1)
+      fail("s_axis_tready high after a core reset and before CTRL.run is set");
+    if (!presetn) begin
+      beats_in_apb_reset += s_axis_tvalid && s_axis_tready;
+      results_in_apb_reset += m_axis_tvalid && m_axis_tready;
+    end
+    if (expect_first_beat && s_axis_tready === 1'b1) begin
+      expect_first_beat = 1'b0;
+      if (!s_axis_tvalid || current_read == null || beat_index != 0)
+        fail("no first beat offered in the first cycle s_axis_tready rose after the core reset");
+      else
+        note($sformatf("first beat after the core reset taken on clk edge %0d after rst_n rose", cycle - release_edge + 1));
     end
 
     if (result_held && rst_n && !(m_axis_tvalid && m_axis_tdata === held_data && m_axis_tlast === held_last))
@@ -301,7 +320,7 @@ module kse_tb;
     end
 
     if (!(s_axis_tvalid && !s_axis_tready && current_read != null)) begin
-      if (current_read == null && send_queue.size() != 0) begin
+      if (current_read == null && send_queue.size() != 0 && send_queue[0].offer_cycle <= cycle + 1) begin
         current_read = send_queue.pop_front();
         beat_index = 0;
       end
@@ -322,9 +341,15 @@ module kse_tb;
 
   // APB master
   event apb_setup_sampled;
+  realtime apb_setup_time;
   bit apb_aborted = 1'b0;
   longint apb_start_cycle = 0;
   longint apb_end_cycle = 0;
+
+  // No access completes in any cycle of an APB reset
+  always @(posedge pclk)
+    if (!presetn && apb_pready !== 1'b0)
+      fail("apb_pready high while presetn is asserted");
 
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit error, input bit immediate = 1'b0);
@@ -340,6 +365,7 @@ module kse_tb;
     apb_pwdata <= data;
 
     @(posedge pclk);
+    apb_setup_time = $realtime;
     ->apb_setup_sampled;
     apb_penable <= 1'b1;
     do begin
@@ -471,8 +497,10 @@ module kse_tb;
   endtask
 
   task automatic set_run(bit run);
-    if (run)
+    if (run) begin
       engine_stopped = 1'b0;
+      run_reset = 1'b0;
+    end
     write_register(CTRL, {31'd0, run}, "run");
     if (!run)
       engine_stopped = 1'b1;
@@ -605,6 +633,7 @@ module kse_tb;
     read_item copy = new();
     copy.bases = item.bases;
     copy.last_beat_delay = item.last_beat_delay;
+    copy.offer_cycle = item.offer_cycle;
     copy.number = reads_submitted++;
     copy.complete = 1'b0;
     send_queue.push_back(copy);
@@ -1024,9 +1053,102 @@ module kse_tb;
     ready_forced = 1'b0;
   endtask
 
+  // release_edge numbers the first clk edge after rst_n rises, and the core leaves reset on the fourth
   task automatic release_core_reset();
     @(posedge clk);
     #0.3 rst_n = 1'b1;
+    release_edge = cycle;
+  endtask
+
+  // Core release
+  // The core leaves reset on the fourth clk edge after rst_n rises, and the APB side sees it two pclk edges
+  // later through its own synchronizer. With pclk at 0.1 ns, back-to-back reads of CTRL probe that edge: an
+  // access whose setup edge comes before it must end with pslverr, because the core is still in reset, and one
+  // whose setup edge comes 0.3 ns after it must be served.
+  task automatic check_core_release();
+    real saved_period = pclk_period_ns;
+    realtime fourth_edge;
+    realtime last_refused = 0.0;
+    realtime first_served = 0.0;
+    int refused = 0;
+    int served = 0;
+
+    pclk_period_ns = 0.1;
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    forget_reads();
+    wait_cycles(6);
+    @(posedge clk);
+    fourth_edge = $realtime + 4 * period_ns;
+    #0.3 rst_n = 1'b1;
+    release_edge = cycle;
+    while (served < 3 && $realtime < fourth_edge + 100.0) begin
+      bit [31:0] value;
+      bit error;
+      apb_transfer(1'b0, CTRL, 32'd0, value, error, 1'b1);
+      if (error) begin
+        refused++;
+        last_refused = apb_setup_time;
+        if (apb_setup_time > fourth_edge + 0.3)
+          fail($sformatf("core release: access set up %0.2f ns after the fourth clk edge ended with pslverr",
+                         apb_setup_time - fourth_edge));
+      end else begin
+        served++;
+        if (first_served == 0.0)
+          first_served = apb_setup_time;
+        if (apb_setup_time < fourth_edge)
+          fail($sformatf("core release: access set up %0.2f ns before the fourth clk edge was served",
+                         fourth_edge - apb_setup_time));
+        if (value[0] !== 1'b0)
+          fail($sformatf("core release: CTRL reads %08h", value));
+      end
+    end
+    pclk_period_ns = saved_period;
+    if (refused == 0 || served == 0)
+      fail($sformatf("core release: %0d accesses refused and %0d served around the fourth clk edge", refused, served));
+    else
+      note($sformatf("core release: last refused access set up %0.2f ns and first served one %0.2f ns after the fourth clk edge",
+                     last_refused - fourth_edge, first_served - fourth_edge));
+  endtask
+
+  // APB release
+  // An access offered from the first pclk cycle after presetn rises. ready_edge counts the pclk edges after the
+  // rise up to the one that raises apb_pready.
+  task automatic access_after_presetn(input bit write, input bit [11:0] address, input bit [31:0] data,
+                                      output bit [31:0] read_data, output bit error, output int ready_edge);
+    int edges = 0;
+    ready_edge = 0;
+    fork
+      apb_transfer(write, address, data, read_data, error, 1'b1);
+      while (ready_edge == 0 && edges < APB_TIMEOUT) begin
+        @(negedge pclk);
+        edges++;
+        if (apb_pready === 1'b1)
+          ready_edge = edges;
+      end
+    join
+  endtask
+
+  // The APB side leaves reset on the fourth pclk edge after presetn rises and acts from the fifth. With the
+  // core held in reset, an access offered from the first cycle ends on exactly that edge with pslverr.
+  task automatic check_apb_release();
+    bit [31:0] value;
+    bit error;
+    int ready_edge;
+
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    forget_reads();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2)
+      @(negedge pclk);
+    presetn = 1'b1;
+    access_after_presetn(1'b0, STATUS, 32'd0, value, error, ready_edge);
+    if (!error || ready_edge != 5)
+      fail($sformatf("APB release: access from the first cycle after presetn ended on pclk edge %0d with pslverr %b, expected edge 5 with pslverr",
+                     ready_edge, error));
+    release_core_reset();
   endtask
 
   // The first access after a reset may still be refused, but it is never half done
@@ -1086,8 +1208,10 @@ module kse_tb;
     if (pending.size() != 0)
       fail("core reset: a beat was accepted while stopped");
 
-    // Tables keep their contents, so the old targets still hit
+    // Tables keep their contents, so the old targets still hit. The next read's first beat has been offered
+    // through the reset and is taken in the first cycle s_axis_tready rises.
     ready_percent = 90;
+    expect_first_beat = 1'b1;
     set_run(1'b1);
     wait_results();
 
@@ -1104,12 +1228,19 @@ module kse_tb;
     expect_register(POSITION, POSITION_RESET, POSITION_MASK, "POSITION after second core reset");
     random_positions();
     set_positions();
+    expect_first_beat = 1'b1;
     set_run(1'b1);
     wait_results();
 
     status(value);
     if (value[13:8] != 0)
       fail($sformatf("tags in use after traffic: STATUS %08h", value));
+
+    check_core_release();
+    wait_cycles(40);
+    random_positions();
+    set_positions();
+    set_run(1'b1);
 
     test_resets_in_stream();
     test_short_core_resets();
@@ -1146,7 +1277,8 @@ module kse_tb;
 
   // Short core resets
   task automatic test_short_core_resets();
-    // A pulse between two clock edges still resets the core, because the synchronizer holds it for two edges
+    // A pulse between two clock edges still resets the core, because the pin clears the synchronizer's three
+    // stages, which then hold the reset for three edges
     write_register(TABLE_DATA_LO, 32'h1357_2468, "data before a short reset");
     expect_register(CTRL, 32'd1, 32'h1, "CTRL before a short reset");
     @(posedge clk);
@@ -1195,6 +1327,9 @@ module kse_tb;
         @(apb_setup_sampled);
         @(negedge pclk);
         presetn = 1'b0;
+        #0.05;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready high as presetn falls");
       end
     join
     if (!apb_aborted)
@@ -1203,6 +1338,20 @@ module kse_tb;
       @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
+  endtask
+
+  // An APB reset alone leaves the core running, so an access offered from the first pclk cycle after presetn
+  // rises must be served, once the APB side acts on the fifth edge
+  task automatic first_access_after_presetn(input bit write, input bit [11:0] address, input bit [31:0] data,
+                                            output bit [31:0] read_data);
+    bit error;
+    int ready_edge;
+    access_after_presetn(write, address, data, read_data, error, ready_edge);
+    note($sformatf("%s of 0x%03h from the first pclk cycle after presetn ended on pclk edge %0d", write ? "write" : "read",
+                   address, ready_edge));
+    if (error || ready_edge < 5)
+      fail($sformatf("%s of 0x%03h from the first pclk cycle after presetn ended on pclk edge %0d with pslverr %b",
+                     write ? "write" : "read", address, ready_edge, error));
   endtask
 
   task automatic test_apb_reset();
@@ -1222,9 +1371,8 @@ module kse_tb;
     random_positions();
     interrupted = model.position_register();
     presetn_during_access(1'b1, POSITION, interrupted);
-    apb_transfer(1'b0, POSITION, 32'd0, value, error, 1'b1);
-    note($sformatf("read in the first APB cycle after presetn: pslverr %b", error));
-    if (!error && (value & POSITION_MASK) != (original & POSITION_MASK) && (value & POSITION_MASK) != (interrupted & POSITION_MASK))
+    first_access_after_presetn(1'b0, POSITION, 32'd0, value);
+    if ((value & POSITION_MASK) != (original & POSITION_MASK) && (value & POSITION_MASK) != (interrupted & POSITION_MASK))
       fail($sformatf("POSITION %08h after an interrupted write of %08h over %08h", value, interrupted, original));
     random_positions();
     set_positions();
@@ -1238,11 +1386,14 @@ module kse_tb;
     repeat (40)
       submit(mixed_read(85, 150));
     wait_accepted(8);
+    beats_in_apb_reset = 0;
+    results_in_apb_reset = 0;
     presetn_during_access(1'b0, STATUS, 32'd0);
-    apb_transfer(1'b1, TABLE_DATA_LO, 32'h1234_5678, unused, error, 1'b1);
-    note($sformatf("write in the first APB cycle after presetn: pslverr %b", error));
-    if (error)
-      write_register(TABLE_DATA_LO, 32'h1234_5678, "data after presetn");
+    note($sformatf("APB reset in traffic: %0d read beats and %0d result beats moved while presetn was low",
+                   beats_in_apb_reset, results_in_apb_reset));
+    if (beats_in_apb_reset == 0 || results_in_apb_reset == 0)
+      fail("an APB reset stopped a stream");
+    first_access_after_presetn(1'b1, TABLE_DATA_LO, 32'h1234_5678, unused);
     expect_register(TABLE_DATA_LO, 32'h1234_5678, 32'hffff_ffff, "TABLE_DATA_LO after presetn");
     expect_register(CTRL, 32'd1, 32'h1, "CTRL after presetn in traffic");
 
@@ -1282,6 +1433,16 @@ module kse_tb;
     random_positions();
     set_positions();
     set_run(1'b1);
+    wait_results();
+
+    check_apb_release();
+    repeat (4)
+      @(posedge pclk);
+    random_positions();
+    set_positions();
+    set_run(1'b1);
+    repeat (10)
+      submit(mixed_read(85, 150));
     wait_results();
   endtask
 
@@ -1754,6 +1915,169 @@ module kse_tb;
     wait_results();
   endtask
 
+  // Drain reads and stage-two bubbles
+  // With P1 = 0 and every P2 = 15, bank b's base 0 and base 15 pick the bank and the sub-bank, so b^15 s^n sends
+  // its first n k-mers (n up to 15) to sub-bank s of bank b, one a cycle from one lane.
+  function automatic read_item split_read(int bank, int subbank, int count);
+    read_item item = new();
+    repeat (15)
+      item.bases.push_back(base_t'(bank));
+    repeat (count)
+      item.bases.push_back(base_t'(subbank));
+    return item;
+  endfunction
+
+  // A k-mer for the same sub-bank whose key holds neither base, so it is in no table
+  function automatic read_item stranger_read(int bank, int subbank);
+    read_item item = new();
+    base_t other = 2'd0;
+    while (other == base_t'(bank) || other == base_t'(subbank))
+      other++;
+    item.bases.push_back(base_t'(bank));
+    repeat (14)
+      item.bases.push_back(other);
+    item.bases.push_back(base_t'(subbank));
+    return item;
+  endfunction
+
+  function automatic void insert_split(int bank, int subbank, bit every_kmer);
+    read_item item = split_read(bank, subbank, 15);
+    for (int index = 0; index < 15; index++)
+      if (every_kmer || index % 4 != 3)
+        void'(model.insert(item.kmer(index), 4 + index % 12));
+  endfunction
+
+  function automatic void split_positions();
+    model.p1 = 4'd0;
+    foreach (model.p2[b])
+      model.p2[b] = 4'd15;
+  endfunction
+
+  // A probe read of one k-mer, then the 15 k-mers of b^15 s^15 taken a given number of edges later. Every fourth
+  // k-mer of the stream misses, so the probe's drain read always finds a free read cycle within three cycles and
+  // forces no bubble. The stream then takes exactly as long as behind a probe that touched no word.
+  task automatic drain_wait_case(int bank, int subbank, int offset, bit touched, output longint duration);
+    read_item probe = touched ? split_read(bank, subbank, 1) : stranger_read(bank, subbank);
+    read_item stream = split_read(bank, subbank, 15);
+    longint start = cycle + 6;
+
+    probe.offer_cycle = start;
+    stream.offer_cycle = start + offset;
+    submit(probe);
+    probe = last_submitted;
+    submit(stream);
+    stream = last_submitted;
+    wait_results();
+    if (probe.accepted_cycle != start || stream.accepted_cycle != start + offset)
+      fail($sformatf("drain timing: reads offered at edges %0d and %0d were taken at %0d and %0d", start,
+                     start + offset, probe.accepted_cycle, stream.accepted_cycle));
+    duration = stream.result_end_cycle - stream.accepted_cycle;
+  endtask
+
+  // Rotation of one scenario by turn: a one-k-mer read and a stream of 10 k-mers on router input turn, then a
+  // stream of 15 on input turn + 1, all for sub-bank turn + 1 of bank 0, whose counter port they keep busy. The
+  // one-k-mer read drains while both streams wait for the sub-bank, so its read waits four cycles and forces a
+  // bubble in the turn of one input, which the allocator serves next. The allocator treats every input and
+  // output alike, so every rotation takes the same cycles, and the shorter stream's result shows any change in
+  // the order. A core reset first gives every router the same priority diagonal on the same edge, and one-k-mer
+  // reads for bank 1 move the intake to lane 4 * turn + 2.
+  task automatic rotated_case(int turn, output longint timing[$]);
+    read_item items[$];
+    longint start;
+
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    forget_reads();
+    wait_cycles(6);
+    release_core_reset();
+    repeat (4)
+      @(posedge pclk);
+    split_positions();
+    set_positions();
+    set_run(1'b1);
+
+    repeat (4 * turn + 2) begin
+      read_item filler = random_read(16);
+      filler.bases[0] = 2'd1;
+      submit(filler);
+    end
+    wait_results();
+
+    start = cycle + 8;
+    start += (4 - (start - release_edge) % 4) % 4;
+    items.push_back(split_read(0, 1 + turn, 1));
+    items.push_back(split_read(0, 1 + turn, 10));
+    items.push_back(split_read(0, 1 + turn, 15));
+    foreach (items[i]) begin
+      items[i].offer_cycle = start + i;
+      submit(items[i]);
+      items[i] = last_submitted;
+    end
+    wait_results();
+
+    timing.delete();
+    foreach (items[i]) begin
+      if (items[i].accepted_cycle != start + i)
+        fail($sformatf("rotation %0d: read %0d offered at edge %0d was taken at %0d", turn, i, start + i,
+                       items[i].accepted_cycle));
+      timing.push_back(items[i].result_cycle - start);
+      timing.push_back(items[i].result_end_cycle - start);
+    end
+  endtask
+
+  task automatic test_drain_timing();
+    longint reference[$];
+    longint timing[$];
+
+    watchdog_cycles = 200000;
+    power_on_reset();
+    clear_tables();
+    split_positions();
+    set_positions();
+    for (int unit = 0; unit < 16; unit++)
+      if (unit / 4 != unit % 4)
+        insert_split(unit / 4, unit % 4, 1'b0);
+    load_tables();
+    set_run(1'b1);
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b1;
+
+    // Every sub-bank whose two codes differ, every phase of the drain read against the stream
+    for (int unit = 0; unit < 16; unit++) begin
+      if (unit / 4 == unit % 4)
+        continue;
+      for (int offset = 1; offset <= 8; offset++) begin
+        longint with_read;
+        longint without_read;
+        drain_wait_case(unit / 4, unit % 4, offset, 1'b1, with_read);
+        drain_wait_case(unit / 4, unit % 4, offset, 1'b0, without_read);
+        if (with_read != without_read)
+          fail($sformatf("bank %0d sub-bank %0d, stream %0d edges after the probe: %0d cycles to its result behind a drain read, %0d behind none",
+                         unit / 4, unit % 4, offset, with_read, without_read));
+      end
+    end
+
+    // Rotations 1 and 2 put the longer and the shorter stream on input 2
+    set_run(1'b0);
+    wait_idle();
+    for (int subbank = 1; subbank < 4; subbank++)
+      insert_split(0, subbank, 1'b1);
+    load_tables();
+    for (int turn = 0; turn < 3; turn++) begin
+      rotated_case(turn, timing);
+      note($sformatf("rotation %0d: results begin and end %0d %0d, %0d %0d, %0d %0d cycles after the first read",
+                     turn, timing[0], timing[1], timing[2], timing[3], timing[4], timing[5]));
+      if (turn == 0) begin
+        reference = timing;
+      end else begin
+        foreach (timing[i])
+          if (timing[i] != reference[i])
+            fail($sformatf("rotation %0d: read %0d %s %0d cycles after the first read, %0d in rotation 0", turn,
+                           i / 2, i % 2 == 0 ? "result begins" : "result ends", timing[i], reference[i]));
+      end
+    end
+  endtask
+
   // Mixed random traffic with reconfiguration between phases
   task automatic test_random();
     watchdog_cycles = 300000;
@@ -1823,6 +2147,7 @@ module kse_tb;
       "latency": test_latency();
       "random": test_random();
       "hotspot": test_hotspot();
+      "drain_timing": test_drain_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

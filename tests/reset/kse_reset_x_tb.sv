@@ -14,8 +14,8 @@ module kse_reset_x_tb;
   // Clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'bx;
+  logic presetn = 1'bx;
 
   always #0.4545 clk = ~clk;
 
@@ -144,19 +144,36 @@ module kse_reset_x_tb;
   endtask
 
   // Run
-  // Both resets are asserted from time zero. Assertions start after the first core reset edge, because
-  // core_rst_n is unknown before it and an unknown disable condition does not disable.
+  // Both pins come up unknown and fall 50 ps after time zero, which the asynchronous clears see as a falling
+  // edge. Assertions start after the first core reset edge, because an unknown disable condition does not
+  // disable.
   initial begin
     bit [31:0] status;
     int unknown_at_start;
 
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
     // A two-state start would make the check pass unseen
-    #0.1;
+    #0.05;
     unknown_at_start = $countones(unknown);
     $display("unknown before the first edge: %0d of %0d control ports", unknown_at_start, WATCHED);
     if (unknown_at_start == 0) begin
       $display("FAIL reset-x: nothing was unknown at the start");
       $fatal(1);
+    end
+
+    // The pins assert every branch of both reset trees and close the ports before any clock edge
+    if (dut.core_rst_n !== 1'b0 || dut.fabric_rst_n !== 1'b0 || dut.bank_rst_n !== '0 || dut.apb_rst_n !== 1'b0) begin
+      $display("FAIL reset tree before the first edge: core %b fabric %b banks %b apb %b", dut.core_rst_n,
+               dut.fabric_rst_n, dut.bank_rst_n, dut.apb_rst_n);
+      failures++;
+    end
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || apb_pready !== 1'b0) begin
+      $display("FAIL ports before the first edge: s_axis_tready %b m_axis_tvalid %b apb_pready %b", s_axis_tready,
+               m_axis_tvalid, apb_pready);
+      failures++;
     end
 
     $assertoff(0, dut);
