@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and recomputed its budgets, and
 each fault below comes with the case that shows it. Rows 1 to 10 and L1 to L5
 are from the first review, and rows A to E from a second review of the fixed
-plan. Rows F to J cover changes to the architecture made after the first RTL,
+plan. Rows F to K cover changes to the architecture made after the first RTL,
 each with the case that called for it. Bench runs are named by their ``+test``
 argument. Workload figures are ``FIGURE kmers_per_cycle`` of ``+test=workload``
 at the commit named, and the model's figures come from ``make throughput`` on
@@ -80,8 +80,8 @@ L5   A gated register misses a           low       A clock gate's enable include
 A    Revision 2 reaches only about 10.1  high      The depth is chosen for both    the model's throughput
      k-mers a cycle at depth 4, and an             revisions, as in row I.         table, ``+test=workload``
      ECO cannot add a buffer entry.
-B    The top's IR-drop analysis had no   medium    The top loads each partition's  the top's IR run, not yet
-     load for the partitions under its             supply pins with its power, 32  run
+B    The top's IR-drop analysis had no   medium    The top loads each partition's  ``make check-top-grid-ir``
+     load for the partitions under its             supply pins with its power, 32  on the routed top
      grid.                                         mW of SRAM a bank plus cell
                                                    power from the workload run.
 C    A table read during traffic takes   high      Table reads are refused like    ``+test=config``
@@ -145,9 +145,38 @@ J    With every read from a target, a    high      A waiting drain read forces  
      run then had one read in ten from             commit ffe00e4 with the
      no target and did not show it.                workload drawing every read
                                                    from a target.
+K    The core reset synchronizer's      high      One three-stage synchronizer    sign-off's crossings at the
+     stage 2 fed six copies of its                 with six distribution flops     top (reset/rst_n passes),
+     third stage, which the top's                  behind its third stage, all     gatesim at the bank (22 of
+     sign-off fails (crossings,                    cleared by the pin. The tree    22), ``+test=core_reset`` and
+     reset/rst_n, at commit 1d5121b).              is asserted at once and         ``+test=apb_reset`` with the
+     With plain distribution flops                 released on the fourth edge     release edge checked,
+     (commit b1c7813) the partitions'              after the pin rises, one        ``make check-reset-x`` with
+     ``rst_n`` kept a random start                 later than before. The          every branch of the tree
+     value until the first clock edge,             release comes while their D     checked before the first
+     and every gate-level run from a               is still 0.                     edge
+     random start failed at 0 ns.
 ===  ==================================  ========  ==============================  ============================
 
-The top's IR run and the ECO runs do not exist yet. Of the workload figures
-with every read from a target, 11.54 comes from the testbench's own
+Row K changes the reset architecture, so the change was reviewed on its own.
+The review read ``rtl/kse_reset_sync.sv`` and its two instances in
+``rtl/kse_top.sv``, the reset entries of the top's crossing list and the
+specification's section Clocking and resets, and ran the design and bench
+checks at every level, the four-state reset and latency checks, and the bench
+against the earlier synchronizers. It found the X window and the late
+assertion of the plain distribution flops (fixed by clearing them with the
+pin), that the seven distribution flops cannot be scan flops on ASAP7, and
+that a ``rst_n`` pulse shorter than the specified four periods which meets no
+clock edge leaves ``s_axis_tready`` high at the next edge. The last is outside
+the specification and predates the change. The crossing entries matched the
+RTL.
+
+The top's IR row B is covered by the project's own check of the top's grid
+(``make check-top-grid-ir``), which puts each partition's current where the
+partition draws it. Sign-off's own IR check puts it on one line through each
+partition's centre, as the run record on the top's IR drop shows. The ECO
+runs of row D are the revision-2 layout targets in ``eco/``.
+
+Of the workload figures with every read from a target, 11.54 comes from the testbench's own
 ``+test=workload``, and the others come from a testbench built by hand at
 commit 61fc59f.

@@ -628,8 +628,9 @@ the third stage on the same edge, so all core logic leaves reset together,
 and each is placed beside its loads so that no reset net crosses the die in
 one cycle. Since the pin clears them, the tree is asserted at once. They are
 released while their input is still the third stage's 0, so the release
-cannot upset them. Only these flops have asynchronous resets, because ASAP7
-has no scan flop with one. A clock gate's enable includes the reset, so gated
+cannot upset them. Only the flops of the synchronizers (these and the
+``kse_sync`` stages of the APB handshake) have asynchronous resets, because
+ASAP7 has no scan flop with one. A clock gate's enable includes the reset, so gated
 registers see it. In ``test_mode`` the synchronizers' reset outputs are
 bypassed by the ``rst_n`` and ``presetn`` pins.
 
@@ -848,8 +849,10 @@ The top's analysis must load each partition's supply pins with that
 partition's power, or the top's grid would carry no current where most of it
 flows. Each bank's pins carry its 32 mW of SRAM plus its cell power from the
 workload run, and the fabric's pins carry its cell power, so the top grid
-carries at least 4 x 32 = 128 mW of SRAM besides all cell power. No workload
-power has been measured yet.
+carries at least 4 x 32 = 128 mW of SRAM besides all cell power. The top's
+M6 straps stand at 2.88 um so that its grid meets its 1% with each
+partition's current drawn where the partition draws it (run record on the
+top's IR drop).
 
 Budgets
 =======
@@ -933,23 +936,63 @@ Revision 2
 ==========
 
 After netlist freeze we take one functional ECO, and both revisions ship. In
-revision 2 a stage-one router grants an output's last credit only to a final
-k-mer, so that a short read does not wait behind a hot bank. A request of input
-i for output o is then qualified when the output holds two or more credits, or
-when it holds one and ``final_pending[4i+o]`` is 1. Revision 1 already computes
-``final_pending`` as a registered bit per input and output, and its allocator
-loop keeps slack for the extra term. The change is about 25 gates and a flop
-a router, made with clock tree and placement frozen. At most 200 existing
-cells a partition may move, and a new flop joins an existing clock leaf and
-scan chain. The bank's stage-two
-router counts no credits and so has no last credit to reserve. Whether
-revision 2 changes the bank at all is still open.
+revision 2 each of the four stage-one routers in ``kse_fabric`` keeps the last
+credit of every output for a read's final k-mer, so that a short read's last
+k-mer does not queue behind a hot bank. A request of input i for output o is
+qualified when output o holds two or more credits, or exactly one and
+``final_pending[4i+o]`` is 1. The credits are those the allocator sees in the
+cycle of the grant, so a credit that arrives on ``fwd_credit`` in that cycle
+counts.
+
+The final flag, the registered ``final_pending`` bits and the credit counters
+all exist in revision 1, so the change needs no new flop. The arriving credit
+selects between two prepared terms, so ``fwd_credit`` still drives only a mux
+select on its way into the allocator loop. In synthesis the change adds 83
+cells to the fabric and no register (25,318 against 25,235). It is patched into
+the routed fabric with clock tree and placement frozen, and at most 200
+existing cells may move.
+
+The rule applies only where credits are counted (``COUNT_CREDITS`` = 1), which
+is the fabric's four routers. The bank's stage-two router counts no credits,
+because its sub-bank takes a k-mer in every cycle that it does not block, so
+it has no last credit to keep. A final k-mer for a free sub-bank already
+leaves the bank's input buffer ahead of older flits for a busy one.
+``kse_bank`` is therefore the same master in both revisions, and its
+synthesized netlist is identical.
 
 Ordinary k-mers see one credit fewer in revision 2, so it needs a deeper
 buffer than revision 1 for the same rate, and an ECO cannot add a buffer entry.
-Both revisions must reach 11 k-mers a cycle, so the depth in ``kse_pkg`` is
-chosen for revision 2 as much as for revision 1, as described under
-Throughput, section Buffer depth.
+The depth in ``kse_pkg`` was therefore chosen for both revisions, as described
+under Throughput. The model's revision-2 column comes from the fabric-only
+rule.
+
+.. table:: Revision 2 against revision 1
+
+   ====================================  ============  ============
+   Figure                                Revision 1    Revision 2
+   ====================================  ============  ============
+   model at depth 6, k-mers a cycle      11.60         11.57
+   workload run, k-mers a cycle          11.58         11.39
+   ``hot_bank``, worst extra wait of a   14            2
+   final k-mer in the hot bank (cycles)
+   ``hot_bank``, worst extra wait of     0             0
+   reads outside the hot bank
+   last-credit assertion on ``fwd_``     fires         never fires
+   ====================================  ============  ============
+
+The model figures come from ``make throughput``. The workload figures are
+``bench_kmers_per_cycle`` of ``signoff run signoff/kse_top.toml --only
+design,bench`` and ``signoff/kse_top-rev2.toml`` at commit e86c066 with the
+revision-2 patches of ``eco/``. The ``hot_bank`` test runs each of 68 short
+reads once on an idle engine and once ahead of a 544-base read of one base
+that floods one bank, with each bank hot in turn. In revision 2 a final k-mer
+is qualified in every cycle, is granted within three cycles at stage one, and
+loses its row at the bank input at most once, so it must finish within four
+cycles of its idle time. Revision 1 misses that bound (52 of 64 reads over it,
+from a run by hand with the same test), which is why the test is run on
+revision 2 only. The assertion counts each ``fwd_`` link's credits from
+``fwd_valid`` and ``fwd_credit`` and fails when an output's last credit goes
+to a flit that is not final. It is bound in the fabric's partition bench.
 
 Verification
 ============
