@@ -5,8 +5,10 @@ LEVELS := kse_bank kse_fabric kse_top
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/tests.mk
+include eco/rev2.mk
 
 .PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks help
 all: help
@@ -24,7 +26,7 @@ help:
 	@echo "make pictures-LEVEL  a small picture of the placed level"
 	@echo "make early-LEVEL  sign-off's early constraint checks, as CI runs them"
 	@echo "make ci           the continuous-integration set"
-	@echo "make signoff      every level from a clean checkout, then sign-off"
+	@echo "make signoff      every level of both revisions from a clean checkout, then sign-off"
 
 # Bench
 bench:
@@ -79,16 +81,33 @@ layout-checks:
 	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level)))
 
 # Sign-off
-# Every level from a clean checkout, the partitions first since the top reads their views, then the
-# top's timing ECO, one whole sign-off run at a time, and the project's own checks. The partitions' views
-# come from their routed databases.
+# Every level of both revisions from a clean checkout. The partitions come first, since the top reads their
+# views. The top is routed and given its timing ECO while the partitions' whole runs go on, and the
+# revision-2 fabric is patched and the revision-2 top assembled while the top's run goes on. One whole
+# sign-off run at a time. The project's own checks follow revision 1, whose runs they read. kse_bank is the
+# same master in both revisions, so it has one run.
+KSE_SIGNOFF_LOGS := $(KSE_BUILD)/signoff
+
 signoff:
-	$(MAKE) --no-print-directory final-kse_bank final-kse_fabric
+	$(MAKE) --no-print-directory -j 2 final-kse_bank final-kse_fabric
 	$(MAKE) --no-print-directory views-kse_bank views-kse_fabric
-	$(MAKE) --no-print-directory final-kse_top
-	$(MAKE) --no-print-directory eco-kse_top
-	status=0; for level in $(LEVELS); do \
+	mkdir -p $(KSE_SIGNOFF_LOGS)
+	status=0; \
+	{ $(MAKE) --no-print-directory final-kse_top && $(MAKE) --no-print-directory eco-kse_top; } \
+	  > $(KSE_SIGNOFF_LOGS)/layout-kse_top.log 2>&1 & top=$$!; \
+	for level in kse_bank kse_fabric; do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
+	wait $$top || { tail -n 40 $(KSE_SIGNOFF_LOGS)/layout-kse_top.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco-rev2-kse_fabric gds-rev2-kse_top \
+	  > $(KSE_SIGNOFF_LOGS)/layout-rev2.log 2>&1 & rev2=$$!; \
+	$(SIGNOFF) run signoff/kse_top.toml --out build/signoff/kse_top || status=1; \
 	$(MAKE) --no-print-directory checks layout-checks || status=1; \
+	if wait $$rev2; then \
+	  for level in kse_fabric-rev2 kse_top-rev2; do \
+	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  done; \
+	else \
+	  tail -n 40 $(KSE_SIGNOFF_LOGS)/layout-rev2.log; status=1; \
+	fi; \
 	exit $$status
