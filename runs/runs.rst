@@ -240,6 +240,46 @@ macros). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 49.0%
+   * - new outlines from the routed areas, whole sign-off (SIGNOFF FAIL on gatesim and record)
+     - 4001840
+     - kse_bank
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +10.8
+     - 955
+     - 0
+     - 51.6%
+   * - new outlines, whole sign-off (SIGNOFF FAIL on record only)
+     - ea16172
+     - kse_fabric
+     - GDS, sign-off
+     - +26.7
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - 49.4% less the keep-out
+   * - new outlines, reset tree cleared by the pin, sign-off without DRC
+     - ea16172
+     - kse_top
+     - GDS after the timing ECO
+     - +4.8
+     - 0
+     - +11.3
+     - 197
+     - \-
+     - \-
+   * - M6 straps at 2.88 um, flow report after the timing ECO
+     - dd44928
+     - kse_top
+     - GDS after the timing ECO
+     - +15.4
+     - 0
+     - +20.1
+     - 136
+     - \-
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow
