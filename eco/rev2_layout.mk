@@ -5,9 +5,10 @@ KSE_REV2_TOP := $(KSE_BUILD)/rev2/kse_top
 # Name prefix of every cell that the patch and its timing round add
 KSE_REV2_PREFIX := eco_rev2_
 # Existing cells that may move, from the specification's ECO rule, and the setup slack that the timing
-# round aims for in ps
+# round aims for in ps. At a target of 0 the round ended at +2.2 ps, and sign-off then read -1.1 ps on a
+# port path into final_pending.
 KSE_REV2_MOVE_LIMIT := 200
-KSE_REV2_SETUP_MARGIN ?= 0
+KSE_REV2_SETUP_MARGIN ?= 5
 
 include $(KSE_ROOT)/tools/kse_rev2.mk
 
@@ -33,8 +34,9 @@ kse_rev2_views := $(KSE_REV2_FABRIC)/views
 $(KSE_REV2_FABRIC)/patch/patch.tcl: $(KSE_REV2_FABRIC)/start.sha $(KSE_REV2_FABRIC)/synth/kse_fabric.v \
   $(KSE_ROOT)/eco/rev2_cones.py
 	mkdir -p $(@D)
-	python3 $(KSE_ROOT)/eco/rev2_cones.py --old $(KSE_REV2_START)/6_final.v --def $(KSE_REV2_START)/6_final.def --new $(KSE_REV2_FABRIC)/synth/kse_fabric.v \
-	  --lib $(call kse_slow_libs,kse_fabric) --prefix $(KSE_REV2_PREFIX) --tcl $@.new --summary $(@D)/summary.json > $(@D)/patch.log 2>&1 \
+	python3 $(KSE_ROOT)/eco/rev2_cones.py --old $(KSE_REV2_START)/6_final.v --def $(KSE_REV2_START)/6_final.def \
+	  --new $(KSE_REV2_FABRIC)/synth/kse_fabric.v --lib $(call kse_slow_libs,kse_fabric) --prefix $(KSE_REV2_PREFIX) \
+	  --tcl $@.new --summary $(@D)/summary.json > $(@D)/patch.log 2>&1 \
 	  || { tail -n 20 $(@D)/patch.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	tail -n 3 $(@D)/patch.log

@@ -119,38 +119,33 @@ start = "$rev1/6_final.def"
 keep = ["clock_tree", "pins", "outline", "placement"]
 reason = "revision-2 allocator patch: old gates of the replaced cones swept, and cells shifted by legalization where the timing round sized their neighbours"
 except = [
-  "_25596_", "_25598_", "_25602_", "_25608_", "_25609_", "_25611_", "_25619_", "_25630_",
-  "_25638_", "_27080_", "_27085_", "_27086_", "_27093_", "_27095_", "_27099_", "_27102_",
-  "_27107_", "_27110_", "_27114_", "_27126_", "_27128_", "_27135_", "_27137_", "_27142_",
-  "_27155_", "_27166_", "_27272_", "_27274_", "_27285_", "_27287_", "_27306_", "_27325_",
-  "_27326_", "_27331_", "_27353_", "_27425_", "_27429_", "_27431_", "_27434_", "_27435_",
-  "_27440_", "_27442_", "_27446_", "_27448_", "_27452_", "_27454_", "_27458_", "_27459_",
-  "_27469_", "_27471_", "_27487_", "_27494_", "_27513_", "_27514_", "_27557_", "_27591_",
-  "_27627_", "_27664_", "_27665_", "_27670_", "_27676_", "_27678_", "_27681_", "_27689_",
-  "_27690_", "_27710_", "_27712_", "_27717_", "_27719_", "_27736_", "_27754_", "_27756_",
-  "_27789_", "_27815_", "rebuffer2615", "rebuffer2633", "rebuffer2638", "remap10542", "remap10543", "remap10544",
-  "remap10545", "remap10546", "remap10553", "remap10555", "remap10560", "remap10561", "remap10567", "remap10568",
-  "remap10570", "remap10571", "remap10572", "remap7202", "remap7203", "remap7208", "remap7209", "remap7210",
-  "remap7211", "remap7212", "remap7213", "remap7214", "remap7215", "remap7216", "remap7217", "remap7218",
-  "remap7219", "remap7220", "remap7221", "remap7222", "remap7223", "remap7224", "remap7225", "remap7226",
-  "remap7227", "remap7228", "remap7229", "remap7230", "remap7231", "remap7233", "remap7234", "remap7235",
-  "remap7236", "remap7237", "remap7238", "remap7240", "remap7242", "remap7247", "remap7260", "remap7261",
-  "remap8128", "remap8129", "remap8130", "remap8137", "remap8139", "remap8423",
-  "_24763_", "_25603_", "_25604_", "_25613_", "_25615_", "_25636_", "_27077_", "_27082_",
-  "_27090_", "_27119_", "_27129_", "_27130_", "_27133_", "_27147_", "_27153_", "_27156_",
-  "_27163_", "_27241_", "_27293_", "_27300_", "_27310_", "_27312_", "_27314_", "_27315_",
-  "_27332_", "_27352_", "_27354_", "_27355_", "_27370_", "_27371_", "_27382_", "_27383_",
-  "_27411_", "_27432_", "_27449_", "_27457_", "_27466_", "_27470_", "_27482_", "_27483_",
-  "_27484_", "_27490_", "_27568_", "_27572_", "_27590_", "_27592_", "_27599_", "_27602_",
-  "_27612_", "_27617_", "_27642_", "_27644_", "_27647_", "_27648_", "_27655_", "_27661_",
-  "_27686_", "_27695_", "_27698_", "_27704_", "_27755_", "_27782_", "_28138_", "_29523_",
-  "_31567_", "_33480_", "_34893_", "input507", "input510", "rebuffer2408", "rebuffer2414", "rebuffer3461",
-  "rebuffer3470", "rebuffer4595", "rebuffer4598", "rebuffer4620", "rebuffer4621", "rebuffer4633", "rebuffer4639", "rebuffer4642",
-  "rebuffer4644", "rebuffer4654", "rebuffer4684", "rebuffer4688", "rebuffer4702", "rebuffer4738", "rebuffer4745", "rebuffer4747",
-  "rebuffer4749", "rebuffer4871", "rebuffer4873", "rebuffer4902", "rebuffer5020", "rebuffer5032", "rebuffer5036", "rebuffer5038",
-  "rebuffer5048", "rebuffer5055", "rebuffer5286", "rebuffer5317", "rebuffer5332", "rebuffer5335", "rebuffer5345", "rebuffer5718",
-  "rebuffer5722", "rebuffer5723", "rebuffer5724", "rebuffer5729", "rebuffer5736", "rebuffer5737", "rebuffer5743", "rebuffer5744",
-  "rebuffer5753", "rebuffer5761", "rebuffer5784", "remap7274", "remap7285", "rebuffer7313",
+  "_24761_", "_25596_", "_25598_", "_25602_", "_25608_", "_25609_", "_25611_", "_25619_",
+  "_25621_", "_25624_", "_25630_", "_25638_", "_27080_", "_27085_", "_27086_", "_27093_",
+  "_27095_", "_27099_", "_27102_", "_27107_", "_27110_", "_27114_", "_27126_", "_27128_",
+  "_27135_", "_27142_", "_27155_", "_27166_", "_27272_", "_27274_", "_27285_", "_27287_",
+  "_27306_", "_27325_", "_27326_", "_27331_", "_27353_", "_27425_", "_27429_", "_27431_",
+  "_27434_", "_27435_", "_27440_", "_27442_", "_27446_", "_27448_", "_27452_", "_27454_",
+  "_27458_", "_27459_", "_27461_", "_27469_", "_27471_", "_27480_", "_27487_", "_27493_",
+  "_27494_", "_27512_", "_27513_", "_27514_", "_27557_", "_27591_", "_27627_", "_27665_",
+  "_27670_", "_27676_", "_27678_", "_27681_", "_27689_", "_27690_", "_27692_", "_27697_",
+  "_27701_", "_27710_", "_27717_", "_27736_", "_27739_", "_27750_", "_27751_", "_27752_",
+  "_27754_", "_27756_", "_27767_", "_27789_", "_27815_", "rebuffer2597", "rebuffer7135", "remap11699",
+  "remap11700", "remap11701", "remap11704", "remap11708", "remap11711", "remap11712", "remap11713", "remap11714",
+  "remap11715", "remap7010", "remap7011", "remap7022", "remap7023", "remap7024", "remap7025", "remap7026",
+  "remap7027", "remap7028", "remap7029", "remap7030", "remap7031", "remap7032", "remap7033", "remap7034",
+  "remap7035", "remap7036", "remap7037", "remap7038", "remap7039", "remap7040", "remap7041", "remap7042",
+  "remap7043", "remap7044", "remap7045", "remap7046", "remap7049", "remap7051", "remap7052", "remap7053",
+  "remap7054", "remap7055", "remap7056", "remap7067", "remap7079", "remap7080", "remap7081", "remap7745",
+  "remap7746", "remap7748",
+  "_25355_", "_27219_", "_27223_", "_27245_", "_27271_", "_27327_", "_27354_", "_27395_",
+  "_27433_", "_27441_", "_27457_", "_27475_", "_27495_", "_27577_", "_27588_", "_27608_",
+  "_27633_", "_27639_", "_27643_", "_27646_", "_27667_", "_27703_", "_27792_", "_29523_",
+  "_30092_", "_30522_", "_31567_", "_31610_", "_32458_", "_33505_", "_34262_", "_34384_",
+  "_36008_", "_36551_", "_37076_", "_38986_", "_39011_", "_39353_", "_39651_", "_39856_",
+  "_41617_", "_41618_", "_41620_", "_42849_", "rebuffer489", "output1858", "rebuffer2409", "rebuffer2652",
+  "rebuffer2674", "rebuffer3390", "rebuffer3749", "rebuffer4415", "rebuffer4476", "rebuffer4481", "rebuffer4507", "rebuffer4509",
+  "rebuffer4758", "rebuffer5067", "rebuffer5411", "rebuffer5415", "rebuffer5425", "remap7073", "remap7084", "rebuffer7168",
+  "hold9256", "rebuffer9971", "rebuffer10296", "rebuffer10324", "remap11748", "remap11806",
 ]
 
 # ECO targets

@@ -28,9 +28,11 @@ synth = "build/kse_top/synth/kse_top.v"
 def = "build/rev2/kse_top/results/asap7/kse_top/eco/6_final.def"
 gds = "build/rev2/kse_top/results/asap7/kse_top/eco/6_final.gds"
 
+# The top's netlist and clock tree are held to revision 1's. Its placement and wiring are revision 1's DEF
+# itself, copied by make gds-rev2-kse_top, which sign-off does not compare with itself.
 [frozen]
-start = "$rev1/6_final.def"
-keep = ["netlist", "placement", "clock_tree"]
+start = "$rev1/6_final.v"
+keep = ["netlist", "clock_tree"]
 
 [[mode]]
 name = "func"
