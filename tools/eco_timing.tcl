@@ -9,11 +9,12 @@ load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 # Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read,
 # so the layout is extracted first. Picked on estimated wires, that register was 53 ps off sign-off's at the
 # top, and the repair met input paths that sign-off then failed by 29 ps. scan_en is left free, so that hold
-# repair also covers the shift paths.
+# repair also covers the shift paths. test_mode is left free too, because repair passes over the nets of a
+# constant port: its net ran 190 um on M2 along a channel and sign-off read 0.341 ns of slew against 0.32.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(KSE_SDC)
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair
 remove_fillers
