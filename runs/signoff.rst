@@ -1,10 +1,8 @@
 Sign-off runs
 =============
 
-Each level's layout was built by the flow at commit 0aec2fc, the top with its timing ECO, and signed off
-whole with ``signoff run signoff/LEVEL.toml --record``. The bank and the fabric were run with the
-configuration of commit 0aec2fc, the top with that of commit 1d5121b. ``runs/signoff.csv`` holds the
-recorded figures. These are short excerpts of the runs' output.
+These are short excerpts of the whole runs of the clean ``make signoff`` at commit 052ccb2 (run record
+``runs/signoff_run.rst``), from each run's ``report.json``. ``runs/signoff.csv`` holds the recorded figures.
 
 Bank
 ----
@@ -12,16 +10,22 @@ Bank
 ::
 
    PASS  slack        36 of 36 items passed
-           output_setup/func/SS: 0.038851 ns (at least 0), u_router.g_input[1].u_input.in_credit$_SDFF_PP0_/QN to fwd_credit
+           pass setup/func/SS: 0.0289 ns (at least 0), fwd_flit[138] to u_router.g_input[3].u_input.final_pending[3]$_SDFF_PP0_/D
+           pass output_setup/func/SS: 0.037473 ns (at least 0), u_router.g_input[2].u_input.in_credit$_SDFF_PP0_/QN to fwd_credit[2]
+           pass hold/func/FF: 0.010789 ns (at least 0), g_subbank[1].u_subbank.u_counter.last_data[41]$_DFF_P_/QN to g_subbank[1].u_subbank.u_counter.
    PASS  ir           2 of 2 items passed
-           drop/VDD: 0.42871 % (at most 1), 3 mV at clkbuf_4_8__f_clk (153.684, 36.99)
+           pass drop/VDD: 0.32057 % (at most 1), 2.24 mV at g_subbank[0].u_subbank.u_counter.u_counter_ram.u_macro (39.442, 74.208)
+           pass drop/VSS: 0.30686 % (at most 1), 2.15 mV at g_subbank[0].u_subbank.u_counter.u_counter_ram.u_macro (39.442, 73.824)
    PASS  mutants      2 of 2 items passed
-           all: 90 % (at least 85), 27 of 30 caught
-           control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   PASS  goals        1 of 1 items passed
    PASS  drc          3 of 3 items passed
-           note: 17052 markers lie in 10 rules that stock blocks break too, and are not judged
-   figures: synth_cells=19288 die_area_um2=21686 setup_slack_ns=0.038851 hold_slack_ns=0.009846 power_mw=87.036
-   SIGNOFF PASS kse_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+           pass deck: ran 258 rules
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+           pass port_skew/func/FF/clk: 0.014781 ns (at most 0.04545), g_subbank[3].u_subbank.u_counter.touched[92]$_SDFFE_PP0P_/CLK at 0.1532, mean 0.1384; 0 o
+   SIGNOFF PASS kse_bank
 
 Fabric
 ------
@@ -29,38 +33,45 @@ Fabric
 ::
 
    PASS  slack        30 of 30 items passed
-           setup/func/SS: 0.024596 ns (at least 0), lane_flit[78] to g_router[0].u_router.g_input[2].u_input.final_pending
+           pass setup/func/SS: 0.026733 ns (at least 0), lane_flit[322] to g_router[2].u_router.g_input[0].u_input.final_pending[0]$_SDFF_PP0_/D
+           pass output_setup/func/SS: 0.040518 ns (at least 0), g_router[0].u_router.g_input[1].u_input.in_credit$_SDFF_PP0_/QN to lane_credit[1]
+           pass hold/func/FF: 0.008866 ns (at least 0), scan_in[0] to g_router[2].u_router.g_input[1].u_input.entry_route[2][0]$_SDFF_PP0_/SI
    PASS  ir           2 of 2 items passed
-           drop/VSS: 0.23871 % (at most 1), 1.67 mV at clkbuf_2_2_0_clk (99.252, 32.4)
+           pass drop/VDD: 0.269 % (at most 1), 1.88 mV at _33235_ (51.759, 40.23)
+           pass drop/VSS: 0.29657 % (at most 1), 2.08 mV at clkbuf_2_2__f_clk (81.324, 15.12)
    PASS  mutants      2 of 2 items passed
-           all: 100 % (at least 85), 30 of 30 caught
+           pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  goals        1 of 1 items passed
    PASS  drc          3 of 3 items passed
-           note: 17710 markers lie in 10 rules that stock blocks break too, and are not judged
-   figures: synth_cells=25235 die_area_um2=11327 setup_slack_ns=0.024596 hold_slack_ns=0.003431 power_mw=5.539
-   SIGNOFF PASS kse_fabric: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+           pass deck: ran 258 rules
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+           pass port_skew/func/FF/clk: 0.010905 ns (at most 0.04545), g_router[0].u_router.g_input[2].u_input.g_age_row[0].g_age_pair[4].lower_older$_DFFE_PP_/
+   SIGNOFF PASS kse_fabric
 
 Top
 ---
 
-The top's whole run at commit 1d5121b ended open, with every failure on the pending list::
+::
 
    PASS  slack        42 of 42 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  power        4 of 4 items passed
-           note: each kse_bank counts with the 87.04 mW of its own run
+           pass output_setup/func/SS: 0.066739 ns (at least 0), rst_n to s_axis_tready
+           pass setup/func/SS: 0.000689 ns (at least 0), u_intake.unit_first$_DFF_P_/QN to u_intake.unit_window[5]$_DFF_P_/D
+           pass hold/func/FF: 0.012747 ns (at least 0), u_fabric/rev_credit[0] to u_bank0/rev_credit
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8389 % (at most 1), 12.9 mV at u_bank1 (294.234, 187.38)
+           fail drop/VSS: 1.8894 % (at most 1), 13.2 mV at u_bank1 (294.426, 187.376)
    PASS  mutants      2 of 2 items passed
-           all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
-   PASS  lvs          7 of 7 items passed
+           pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   PASS  goals        2 of 2 items passed
    PASS  drc          3 of 3 items passed
-           note: the deck ran on 256 of the die's 1280 windows; --seed draws others
-   PASS  levels       2 of 2 items passed
-   FAIL  ir           0 of 2 items passed
-           drop/VDD: 2.339 % (at most 1), 16.4 mV at u_bank1 (299.85, 193.86)
-           drop/VSS: 2.4886 % (at most 1), 17.4 mV at u_bank1 (300.042, 193.856)
-   figures: synth_cells=16048 placed_cells=23985 setup_slack_ns=0.005232 hold_slack_ns=0.008668 power_mw=362.57
-   SIGNOFF OPEN kse_top (not signed off): 26 passed; open: crossings, ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+           pass deck: ran 258 rules
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst load_slew2407/A 0.3408 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew2407/A 0.3408 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+           pass port_skew/func/FF/clk: 0.044331 ns (at most 0.04545), u_config.cfg_valid[2]$_SDFF_PP0_/CLK at 0.2853, mean 0.241; 0 of 210 port registers over
+   SIGNOFF FAIL kse_top
 
-In the same run the port skew at FF and the reset synchronizer's structure failed as in the runs before it::
-
-   fail port_skew/func/FF/clk: 0.049021 ns (at most 0.04545), u_config.cfg_addr[6]$_SDFFE_PP0P_/CLK at 0.2907, mean 0.2417; 2 of 210 port registers over
-   fail reset/rst_n: rst_n to u_core_reset_sync.u_sync.first_stage: stage 2 of 3 (u_core_reset_sync.u_sync.q) must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset_sync.distributed[0], u_core_reset_sync.distributed[1], u_core_reset_sync.distributed[2] and 3 more

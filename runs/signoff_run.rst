@@ -1,0 +1,66 @@
+The clean sign-off run
+======================
+
+``make signoff`` ran on a fresh clone of commit 052ccb2, with ``build`` a link to an empty folder and the
+flow at its default of four threads. It started at 20:50 UTC. The partitions reached GDS side by side in
+about ten minutes, and every revision-1 level, its whole sign-off run and the project's own checks were done
+at 22:31, one hour and 41 minutes in. The run was then stopped at the start of the revision-2 fabric's whole
+run, because the revision-2 flow of 052ccb2 still lacked the frozen lists of the rebuilt fabric and the 5 ps
+setup target of its timing round (commit 9ab436c), and because the rest of the session would not have held
+both revision-2 runs. The revision-2 layouts themselves were built by that run.
+
+.. table:: Verdicts of the clean run (commit 052ccb2)
+
+   ==============  =============  ==========  ==========  ========  ================================
+   level           verdict        setup (ps)  hold (ps)   IR drop   failed or open
+   ==============  =============  ==========  ==========  ========  ================================
+   ``kse_bank``    SIGNOFF PASS   +28.9       +10.8       0.32%
+   ``kse_fabric``  SIGNOFF PASS   +26.7       +8.9        0.30%
+   ``kse_top``     SIGNOFF FAIL   +0.7        +12.7       1.89%     electrical, record; ir open
+   ==============  =============  ==========  ==========  ========  ================================
+
+Every check of the bank and the fabric passed, DRC and LVS among them. The top passed 26 checks, DRC (the
+deck on its sampled windows), LVS, levels, slack, clocks, crossings, gatesim and mutants among them, and
+failed two::
+
+   FAIL  electrical   11 of 13 items passed, 206 s
+           fail slew/func/SS: 1 pins over; worst load_slew2407/A 0.3408 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew2407/A 0.3408 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed, 1117 s
+           fail drop/VDD: 1.8389 % (at most 1), 12.9 mV at u_bank1 (294.234, 187.38) [open: tool: ...]
+   FAIL  record       19 of 20 items passed, 0 s
+           fail cell_area_um2: 3741.3, recorded as 3593.2 (within 71.9)
+   SIGNOFF FAIL kse_top (not signed off): 26 passed; failed: electrical, record; open: ir
+
+The slew miss is the net of ``test_mode``, from a buffer at the west pins 190 um along the channel between
+bank S0 and the fabric, mostly on M2. The timing ECO read the functional SDC, whose case analysis holds
+``test_mode`` at 0, and repair passes over the nets of a constant port. The top's recorded figures came from
+a run on the layout before the M6 straps went to 2.88 um, whose cell area was 148 um2 smaller. The IR item is
+open under its ``tool:`` row, and the project's own analysis of the top's grid stands in for it.
+
+.. table:: The project's own checks in the clean run
+
+   =====================================  =====================================================
+   check                                  result
+   =====================================  =====================================================
+   latency                                12 cycles at worst over 16 sub-banks, limit 14
+   four-state reset                       17 control ports known through reset and after
+   scan shift                             5, 8 and 38 chains, longest 862 flops, every chain
+   flat timing                            SS func setup +0.4 ps, FF hold +9.1 ps, shift met
+   top grid IR drop                       0.81% VDD, 0.77% VSS (limit 1%)
+   IR drop added per rail                 1.13% VDD, 1.08% VSS (limit 2%)
+   outlines, utilization, keep-out, pins  pass at every level (bank 51.6%, fabric 49.4%)
+   channels                               3.78 to 11.88 um, limit 12 um
+   SLVT                                   0% at every level
+   =====================================  =====================================================
+
+The fix
+-------
+
+Commit 21bd5ca leaves ``test_mode`` free in the timing ECO, as ``scan_en`` already was. The ECO on the same
+routed top then met the slew limit, with ``signoff run signoff/kse_top.toml --only
+electrical,slack,clocks`` giving electrical 13 of 13, setup +0.8 ps and hold +13.8 ps. In the same clone,
+pulled to 21bd5ca, ``make eco-kse_top`` reran only the top's ECO stage, and the top's whole run followed with
+``--record``, which wrote the top's figures to ``runs/signoff.csv``.
+
+The whole run on the mended top had not ended when this record was written.

@@ -9,84 +9,102 @@ identical bank partitions (`kse_bank`), with 48 SRAM macros.
 
 ![Routed top level: the west strip of intake and lanes, banks N0 and S0 around the fabric with the monitor keep-out, banks N1 and S1 in the east column, and the north strip with the tag tracker and result output](doc/kse_top_routed.png)
 
-The picture is the routed top after its timing ECO (`make routed-pictures-kse_top`, commit 0aec2fc): the
+The picture is the routed top after its timing ECO (`make routed-pictures-kse_top`, commit 052ccb2): the
 partitions as their abstracts, the keep-out inside the fabric, reads and APB on the west edge and scores on the
-north edge.
+north edge. `doc/kse_bank_routed.png` and `doc/kse_fabric_routed.png` show the partitions.
 
 ## Targets and results
 
-The layouts were built by the flow at commit 0aec2fc (the top with its timing ECO), and every routed figure
-comes from the whole sign-off run of that level with the configuration at commit 1d5121b (`signoff run
-signoff/LEVEL.toml --record`, as `make signoff` runs it), unless the row names another run. Placement figures
-are at SS with ideal clocks.
+Every routed figure comes from one run of `make signoff` on a clean clone of commit 052ccb2 with an empty build
+folder (run record `runs/signoff_run.rst`), unless the row names another run. It built every level, ran one
+whole sign-off of each revision-1 level and then the project's own checks. Revision 2 is reported under
+Status.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +38.9 ps, fabric +24.6 ps, top +5.2 ps | sign-off |
-| hold at FF, uncertainty 8 ps | slack at least 0 | bank +9.8 ps, fabric +3.4 ps, top +8.7 ps | sign-off |
-| shift mode, 10 ns | slack at least 0 | met in every level's sign-off; placed bank +4,583.7 ps, fabric +4,313.1 ps, top +4,282.8 ps | sign-off; `make place-LEVEL` reports on the placements of 0aec2fc |
-| placed setup at SS, func mode, every level | at least -45 ps | bank -14.7 ps, fabric -15.3 ps, top +74.0 ps | `make place-LEVEL` reports on the placements of 0aec2fc |
-| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | fails on top ports only: SS setup -32.1 ps, FF hold -15.2 ps, because a flat read counts port budgets from the mean clock arrival over every level's registers; between registers +16.0 ps setup and +6.9 ps hold | `make check-flat-timing` on the sign-off runs |
+| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +28.9 ps, fabric +26.7 ps, top +0.7 ps (+0.8 ps after the ECO fix) | sign-off |
+| hold at FF, uncertainty 8 ps | slack at least 0 | bank +10.8 ps, fabric +8.9 ps, top +12.7 ps (+13.8 ps after the ECO fix) | sign-off |
+| shift mode, 10 ns | slack at least 0 | met in every level's sign-off | sign-off |
+| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | met: SS func setup +0.4 ps, FF hold +9.1 ps, shift +4,106.6 ps setup and +9.1 ps hold (before the ECO fix below) | `make check-flat-timing` on the sign-off runs |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc and constrained checks pass at every level | sign-off |
-| throughput | 11 k-mers a cycle sustained | 11.54 in the bench's workload, every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | `make bench` at 653c0b6; `runs/throughput.rst`; `make throughput` at db31075 |
-| latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` at 0aec2fc |
-| SLVT | at most 25% of cells | 0% at every level | `make layout-checks` at 0aec2fc |
-| utilization | bank 52%, fabric 50% | bank 49.0%, fabric 47.8% | `make layout-checks` at 0aec2fc |
-| channels between partitions | at most 12 um | 3.68 to 11.88 um | `make layout-checks` at 0aec2fc |
+| port-register window at the top | within 45.5 ps of the mean | 44.3 ps at FF (`u_config.cfg_valid[2]`), 36.5 ps at TT, 23.1 ps at SS, in the clean run | sign-off's clocks check |
+| throughput | 11 k-mers a cycle sustained | 11.58 in the bench's workload, every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | sign-off's bench; `make throughput` at db31075 |
+| latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` |
+| SLVT | at most 25% of cells | 0% at every level | `make layout-checks` |
+| utilization | bank 52%, fabric 50% of the core less the keep-out | bank 51.6%, fabric 49.4% (47.6% of the whole core) | sign-off's `utilisation_pct`; `make layout-checks` |
+| die area | bank at most 20,550 um2, fabric 11,330, top 118,500 | bank 20,458, fabric 11,271, top 117,323 | sign-off's goals |
+| channels between partitions | at most 12 um | 3.78 to 11.88 um | `make layout-checks` |
 | layers | banks M1-M5, fabric M1-M6, top M7 | every level within its own (routing checks pass) | sign-off |
-| static IR drop | 2% per rail, 1% per level | bank 0.43%, fabric 0.24%, top 2.34% VDD and 2.49% VSS as sign-off models the partitions' power (open, see Status); added per rail 2.77% and 2.85% | sign-off; `make check-ir-sum` |
-| cells | about 116,000 | 118,386 synthesized (top 16,048, fabric 25,235, bank 19,288) | sign-off's `synth_cells` and `all_levels_cells` |
-| placed and routed cells | | placed: bank 21,245, fabric 29,435, top 18,343; routed: bank 24,682, fabric 34,520, top 23,985 | `make place-LEVEL` reports at 0aec2fc; sign-off's `placed_cells` |
-| scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 | `make check-scan-LEVEL` at 0aec2fc |
-| four-state reset | no unknown control output | 17 control ports known | `make check-reset-x` at 0aec2fc |
-| mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, fabric 30 and 20, top 29 and 19 | sign-off |
+| static IR drop | 2% per rail, 1% per level | bank 0.32%, fabric 0.30%; top 0.81% VDD and 0.77% VSS by the project's own check (`make check-top-grid-ir`), which puts each partition's current where the partition draws it, and 1.84% and 1.89% as sign-off models it (open, see Status); added per rail 1.13% and 1.08% with the project's figure (2.16% and 2.20% with sign-off's) | sign-off; `make checks` |
+| power at TT on the workload | | bank 86.7 mW, fabric 5.4 mW, top 361.4 mW with the partitions | sign-off's power |
+| cells | about 116,000 | 118,321 synthesized (top 15,983, fabric 25,235, bank 19,288) | sign-off's `synth_cells` |
+| scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops | `make check-scan-LEVEL` |
+| four-state reset | no unknown control output | 17 control ports known; every branch of the reset tree 0 before the first clock edge | `make check-reset-x` |
+| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19, fabric 30 and 20, top 29 and 20 (one more proved equivalent) | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
-| DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on 256 of 1,280 windows) | sign-off |
+| DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on 242 of 1,209 windows); LVS by tracing metal and vias to the cells' pins | sign-off |
 
 ## Status
 
-Not signed off. The bank and the fabric each end their whole sign-off run with SIGNOFF PASS. The top's whole
-run ends with SIGNOFF OPEN: 26 checks pass (DRC, LVS, slack, electrical, levels and the throughput goal among
-them), and crossings, ir and clocks fail only on the items that `signoff/pending` lists. Two of the project's
-own checks fail (below).
+Not signed off yet at every level. In the clean run of `make signoff` at commit 052ccb2, `kse_bank` and
+`kse_fabric` end their whole runs with SIGNOFF PASS, and every one of the project's own checks passes
+(latency, four-state reset, scan shift through every chain, flat timing, the top grid's IR drop and its sum per
+rail, outlines, utilization, keep-out, channels, SLVT). `kse_top` ended with SIGNOFF FAIL on two checks:
+electrical (the `test_mode` net 0.341 ns of slew against 0.32 ns, because the timing ECO's case analysis hid
+it from repair) and record (its recorded figures came from the layout before the last grid change). Commit
+21bd5ca mends the ECO, and the top's stage and whole run were repeated in the same clone (`runs/signoff_run.rst`):
+its partial run (`--only electrical,slack,clocks`) passes every item, and its whole run with `--record` had not
+ended when this was written.
 
-RTL freeze is declared at commit 9c03658, the last RTL change, with the partition outlines, pins and die
-outline frozen. Each level's outline (`die_area_um2` in sign-off) and the utilization of its core (cells, taps and macros):
+The top's IR drop as sign-off models it, 1.84% and 1.89% against 1%, stays open under a `tool:` row: the
+command puts each partition's power on one row of nodes through the partition's centre (`runs/top_ir.rst`). The
+project's own analysis of the top's grid, with each partition's current where the partition draws it, stands
+in (0.81% and 0.77%), and the top's M6 straps were made denser (2.88 um) to meet it.
 
-| level | outline | die_area_um2 | utilization |
-|---|---|---|---|
-| `kse_bank` | 179.280 x 120.960 um | 21,686 | 49.0% |
-| `kse_fabric` | 179.280 x 63.180 um | 11,327 | 47.8% |
-| `kse_top` | 390.960 x 313.740 um | 122,660 | 83.5% with the partitions as macros |
+RTL freeze stands at commit 9c03658, with one change after it, in commits b1c7813 and ea16172 with their reports: the core reset
+synchronizer is now one three-stage synchronizer with six distribution flops behind it, all cleared by the
+pin (review row K in `doc/design_review.rst`). The outlines, channels, keep-out and pins were set again from
+the routed areas at the specification's utilization and frozen (specification, section Floorplan).
 
-After freeze an RTL change needs a reason from a report, a review or a failing test.
-
-Closed: the specification, interface and review table in `doc/`; the reference model, its throughput table
-and the Murphi models; the full RTL at buffer depth 6; the self-checking bench with its workload figure and
-the fabric's partition bench; mutants and coverage at every level; constraints by level and mode; every level
-routed to GDS with scan, clock trees and the top assembled from the partitions' GDS and abstracts; the
-partitions' views from their routed databases, one session a corner; the top's timing ECO as a scripted stage;
-the project's own checks (flat timing, scan shift at every level, four-state reset, latency, utilization,
-channels, SLVT, IR drop added per rail), each seen to fail on a bad input.
+Closed this round: the outlines at 52% and 50% with the die-area goals met, the reset crossing, the top's
+port-register window (the east-channel branch of the clock tree, with a post-CTS step that moves late port
+registers to an earlier leaf), flat timing with sign-off's port reference, the own IR check of the top's grid,
+better tests for the surviving mutants (or their proofs in `tests/cases/mutants`), and the hand-off views
+(`make handoff`).
 
 Open:
 
-- The top is not signed off. Its whole run fails on the items in `signoff/pending`: the six copies of the
-  core reset synchronizer's third stage (crossings), port skew of two configuration registers at FF (49.0 ps
-  against 45.5 ps), and its IR drop (2.34% and 2.49% against 1%), where the check puts each partition's power
-  on one line through the partition's centre. No own check of the top's grid with the partitions' current
-  spread over their supply pins stands in for that yet.
-- The project's flat timing fails on top ports only, since a flat read counts port budgets from the mean
-  clock arrival over every level's registers; the IR drop added per rail fails with the top's figure above.
-- The layouts were built at 0aec2fc. The scan hook's supply connection (3dd83da) came after them and was run
-  only through the bank's global placement in CI, where it passes; the routed layouts were not rebuilt with
-  it. `make signoff` has not yet run end to end in one go: its stages were run one at a time, the partitions
-  in a second checkout of the same commit.
-- Revision 2 (the last-credit reservation) exists only in the model, and its trial ECO on a routed database
-  is not done.
-- Mutants that survive in every run (listed by sign-off's mutants check) are not yet met by a better test.
+- `kse_top:ir` and `ir_sum` in `signoff/pending`, as above.
+- The top's port-register window is met with little to spare at FF (44.3 ps of 45.5 ps, `u_config.cfg_valid[2]`
+  in the clean run): the post-CTS step judges the tree's estimate against 35 ps, and the estimate read this
+  branch about 10 ps early.
+- The top's setup slack is +0.7 ps in the clean run and +0.8 ps after the ECO fix, and flat timing's SS setup
+  +0.4 ps. The flow's partition views come from its own extraction, which reads about 8% more wire capacitance
+  than sign-off's, so the top's setup is a little pessimistic there and its hold a few ps optimistic.
+- Revision 2 (below) has no whole sign-off run yet, and no level has had a `--release` run. Release 1.0 is
+  therefore not declared.
 
-`signoff/pending` lists each known miss with its figure and cause.
+## Revision 2
+
+Revision 2 reserves the last credit of every stage-one output for a read's final k-mer. It changes only the
+four stage-one routers in `kse_fabric`, because the bank's stage-two router counts no credits and so has no
+last credit to keep (specification, section Revision 2). `kse_bank` is therefore the same master in both
+revisions. The change is two patches in `eco/` on the frozen RTL and bench, and `make eco-rev2-kse_fabric`
+brings it into the routed fabric: resynthesis, the changed cones copied into the database, new cells placed
+with the others locked, incremental routing, fill, GDS and views. `make gds-rev2-kse_top` assembles the
+revision-2 top from the frozen top layout and the new fabric.
+
+On the revision-1 fabric of the clean run's inputs, the patch added 501 cells (229 of logic, 272 timing
+buffers), removed 138 and moved 70 existing cells (at most 200 allowed). `signoff run
+signoff/kse_fabric-rev2.toml --only frozen,equiv,slack,electrical,routing,placement,goals` passes, with setup
++4.9 ps and hold +9.7 ps, and eqcheck proves the patched layout equal to the patched RTL. The revision-2 top
+meets slack with the new fabric's views (+0.7 ps setup, +12.4 ps hold, `--only slack`), so its timing ECO is
+not repeated. Revision 2's bench passes with 11.39 k-mers a cycle (at least 11.0), final k-mers beside a hot
+bank at most 2 cycles late against a bound of 4 (revision 1: 14), coverage 100% and mutants 27 of 30 at the
+top and 26 of 30 at the fabric. These figures are from partial runs at commits 9ab436c and e86c066.
+
+Not yet done for revision 2: the whole sign-off runs of `kse_fabric-rev2` and `kse_top-rev2` (the clean run was
+stopped before them), a revision-2 top on the revision-1 top after the ECO fix of 21bd5ca, and its hand-off views.
 
 ## Building and testing
 
@@ -96,10 +114,14 @@ The test command, which CI runs on every landing, is
 
 It runs sign-off's design, bench, coverage and mutant checks of every level, the bank's flow through global
 placement with its equivalence proof and layout checks, and the early constraint checks of every level.
-`make signoff` rebuilds every level from a clean checkout to GDS (the partitions, their views, the top and the
-top's timing ECO), runs one whole sign-off of each level in turn and then the project's own checks (`make checks
-layout-checks`); it runs outside CI and takes about an hour and a half on 15 cores. `make help` lists the other
-targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, the own checks).
+
+`make signoff` rebuilds every level of both revisions from a clean checkout: the partitions side by side and
+their views, then the top and its timing ECO while the partitions' whole sign-off runs go on, the top's whole
+run while the revision-2 fabric is patched and the revision-2 top assembled, the project's own checks (`make
+checks layout-checks`), and the whole runs of the two revision-2 levels. It runs outside CI. `make handoff`
+writes the views that chip integration takes for both revisions (`doc/integration.rst`). `make help` lists the
+other targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, eco-rev2-kse_fabric, the
+own checks).
 
 Required tools: the installed `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts with
 OpenROAD and the ASAP7 platform; Verilator 5; Yosys; Python 3; rumur for `make model`. Synthesis, placement and
@@ -113,10 +135,11 @@ versions and steps.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds simulation models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench and the fabric's partition bench |
 | `model/` | reference model, throughput table and Murphi models |
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration guide, design review table, layout pictures |
 | `constraints/` | SDC per level and mode |
 | `flow/` | flow settings by level, floorplan generator, hooks and scripts |
 | `tools/` | make rules and scripts of the synthesis, layout, simulation and equivalence tools |
 | `scripts/`, `tests/` | the project's own layout and simulation checks |
 | `signoff/` | sign-off configuration per level, with the locked limits |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and `signoff.csv`, the recorded sign-off figures |
+| `eco/` | revision 2: the RTL and bench patches and the layout ECO of the fabric |
