@@ -280,6 +280,46 @@ macros). A dash means the stage did not produce the figure.
      - 136
      - \-
      - \-
+   * - clean make signoff, whole sign-off (SIGNOFF PASS)
+     - 052ccb2
+     - kse_bank
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +10.8
+     - 955
+     - 0
+     - 51.6%
+   * - clean make signoff, whole sign-off (SIGNOFF PASS)
+     - 052ccb2
+     - kse_fabric
+     - GDS, sign-off
+     - +26.7
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - 49.4% less the keep-out
+   * - clean make signoff, whole sign-off (SIGNOFF FAIL: electrical, record; ir open)
+     - 052ccb2
+     - kse_top
+     - GDS, sign-off
+     - +0.7
+     - 0
+     - +12.7
+     - 136
+     - 0
+     - \-
+   * - timing ECO with test_mode free, --only electrical,slack,clocks
+     - 21bd5ca
+     - kse_top
+     - GDS after the timing ECO
+     - +0.8
+     - 0
+     - +13.8
+     - \-
+     - \-
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow
