@@ -842,14 +842,14 @@ therefore route over a bank on M6 and M7 and over the fabric on M7.
 
 The specification allows 2% static IR drop per rail. Because the drops of
 the levels add, we share it as 1% for the top's grid and 1% inside each
-partition. The drop analysis uses 2.5 mW per ``fakeram_256x64`` and 3 mW per
-``fakeregfile_128x64``, which is 8 x 2.5 + 4 x 3 = 32 mW of SRAM a bank.
+partition. The drop analysis adds 2.5 mW per ``fakeram_256x64`` and 3 mW per
+``fakeregfile_128x64`` (8 x 2.5 + 4 x 3 = 32 mW a bank) to the macros' own
+Liberty power. In the clean sign-off run at commit 052ccb2 a bank drew
+86.7 mW on the workload, 80.9 mW of it in its SRAM, and the fabric 5.4 mW.
 
 The top's analysis must load each partition's supply pins with that
 partition's power, or the top's grid would carry no current where most of it
-flows. Each bank's pins carry its 32 mW of SRAM plus its cell power from the
-workload run, and the fabric's pins carry its cell power, so the top grid
-carries at least 4 x 32 = 128 mW of SRAM besides all cell power. The top's
+flows, so the top's grid carries about 352 mW of the block's 361 mW. The top's
 M6 straps stand at 2.88 um so that its grid meets its 1% with each
 partition's current drawn where the partition draws it (run record on the
 top's IR drop).

@@ -31,6 +31,7 @@ kse_handoff_libs = $(call kse_corner_libs,$(2),$(3)) $(KSE_MACRO_LIBS_$(2)) \
 kse_handoff_files = $(addprefix $(call kse_handoff_dir,$(1),$(2))/,$(2).gds $(2).lef $(2).v \
   $(foreach corner,$(KSE_HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef \
     $(foreach mode,$(KSE_HANDOFF_MODES),$(2).$(mode).$(corner).sdc)))
+kse_handoff_source = $(call kse_handoff_dir,$(1),$(2))/logs/source.sha
 kse_handoff_checks = $(foreach corner,$(KSE_HANDOFF_CORNERS),$(foreach mode,$(KSE_HANDOFF_MODES), \
   $(call kse_handoff_dir,$(1),$(2))/logs/$(2).$(mode).$(corner).compare.log \
   $(call kse_handoff_dir,$(1),$(2))/logs/$(2).$(mode).$(corner).readback.log))
@@ -74,7 +75,7 @@ endef
 
 # One corner: $(1) revision, $(2) level, $(3) corner
 define kse_handoff_corner_rules
-$(call kse_handoff_dir,$(1),$(2))/$(2)_$(3).spef: $(KSE_RESULTS_$(1)_$(2))/6_final.def \
+$(call kse_handoff_dir,$(1),$(2))/$(2)_$(3).spef: $(KSE_RESULTS_$(1)_$(2))/6_final.def $(call kse_handoff_source,$(1),$(2)) \
   $(filter $(KSE_HANDOFF)/%,$(call kse_handoff_lefs,$(1),$(2))) $(KSE_ROOT)/flow/scripts/handoff_spef.tcl
 	mkdir -p $$(@D)/logs
 	KSE_LEFS='$(call kse_handoff_lefs,$(1),$(2))' KSE_DEF=$$< KSE_CORNER=$(3) KSE_RC_RULES=$(KSE_RC_RULES) KSE_SPEF=$$@ \
@@ -95,12 +96,22 @@ $(foreach mode,$(KSE_HANDOFF_MODES),$(call kse_handoff_mode_rules,$(1),$(2),$(mo
 endef
 
 # One level: $(1) revision, $(2) level
+# Make compares dates only, so views made from another results folder (an older outline) would stand
+# against a newer layout, and the top would then be extracted against partition abstracts that no longer
+# match its routes. The level's views therefore also hang on a digest of the files they come from,
+# rewritten only when their content or folder changes. The digest waits for the routed database, whose
+# rule also writes the DEF, netlist and GDS, so that a layout rebuilt in the same call is the one copied.
 define kse_handoff_level_rules
-$(call kse_handoff_dir,$(1),$(2))/$(2).gds: $(KSE_RESULTS_$(1)_$(2))/6_final.gds
+$(call kse_handoff_source,$(1),$(2)): $(KSE_RESULTS_$(1)_$(2))/6_final.odb kse_always
+	mkdir -p $$(@D)
+	sha256sum $(addprefix $(KSE_RESULTS_$(1)_$(2))/6_final.,def odb v gds) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call kse_handoff_dir,$(1),$(2))/$(2).gds: $(KSE_RESULTS_$(1)_$(2))/6_final.gds $(call kse_handoff_source,$(1),$(2))
 	mkdir -p $$(@D)/logs
 	cp $$< $$@
 
-$(call kse_handoff_dir,$(1),$(2))/$(2).v: $(KSE_RESULTS_$(1)_$(2))/6_final.v
+$(call kse_handoff_dir,$(1),$(2))/$(2).v: $(KSE_RESULTS_$(1)_$(2))/6_final.v $(call kse_handoff_source,$(1),$(2))
 	mkdir -p $$(@D)/logs
 	cp $$< $$@
 

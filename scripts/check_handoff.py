@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that a hand-off folder holds every view of every level and that its SDCs stand alone."""
+"""Check that a hand-off folder holds every view of every level, that its SDCs stand alone and that
+every net in its parasitics keeps its connections."""
 
 import argparse
 import re
@@ -56,6 +57,34 @@ def sdc_faults(path):
     return faults
 
 
+def unconnected_nets(path):
+    """D_NETs whose *CONN section lists no pin or port, and the number of D_NETs."""
+    names, empty, nets = {}, [], 0
+    net, pins, in_conn, in_map = None, 0, False, False
+    with path.open() as spef:
+        for line in spef:
+            if in_map:
+                match = re.match(r"(\*\d+)\s+(\S+)", line)
+                if match:
+                    names[match.group(1)] = match.group(2)
+                    continue
+                in_map = not line.startswith("*")
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*D_NET"):
+                net, pins, in_conn = line.split()[1], 0, False
+                nets += 1
+            elif line.startswith("*CONN"):
+                in_conn = True
+            elif in_conn and line.startswith(("*I ", "*P ")):
+                pins += 1
+            elif in_conn and line.startswith(("*CAP", "*RES", "*END")):
+                in_conn = False
+                if not pins:
+                    empty.append(net)
+    return [names.get(key, key) for key in empty], nets
+
+
 def log_faults(folder, level):
     faults = []
     for corner in CORNERS:
@@ -92,6 +121,11 @@ def main():
                 count += 1
                 if path.suffix == ".sdc":
                     faults += [f"{level}: {fault}" for fault in sdc_faults(path)]
+                if path.suffix == ".spef":
+                    empty, nets = unconnected_nets(path)
+                    print(f"{level}: {name}: {nets} nets, {len(empty)} with an empty *CONN")
+                    if empty:
+                        faults.append(f"{level}: {name} has {len(empty)} nets with an empty *CONN, {empty[0]} first")
         faults += [f"{level}: {fault}" for fault in log_faults(folder, level)]
         print(f"{level}: {count} of {len(views(level))} views")
 
