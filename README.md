@@ -98,13 +98,16 @@ On the revision-1 fabric of the clean run's inputs, the patch added 501 cells (2
 buffers), removed 138 and moved 70 existing cells (at most 200 allowed). `signoff run
 signoff/kse_fabric-rev2.toml --only frozen,equiv,slack,electrical,routing,placement,goals` passes, with setup
 +4.9 ps and hold +9.7 ps, and eqcheck proves the patched layout equal to the patched RTL. The revision-2 top
-meets slack with the new fabric's views (+0.7 ps setup, +12.4 ps hold, `--only slack`), so its timing ECO is
-not repeated. Revision 2's bench passes with 11.39 k-mers a cycle (at least 11.0), final k-mers beside a hot
+met slack with the new fabric's views on the top before the ECO fix of 21bd5ca (+0.7 ps setup, +12.4 ps
+hold, `--only slack`). On the mended top it misses setup by 12.5 ps on one path, `u_bank1/rev_data[45]` to
+`u_fabric/rev_data[109]` (`signoff run signoff/kse_top-rev2.toml --only slack,electrical,clocks,frozen` at
+9d0ef27, with frozen, electrical and clocks passing), so the revision-2 top needs its own timing round within
+the 200-cell rule, which is not yet written. Revision 2's bench passes with 11.39 k-mers a cycle (at least 11.0), final k-mers beside a hot
 bank at most 2 cycles late against a bound of 4 (revision 1: 14), coverage 100% and mutants 27 of 30 at the
 top and 26 of 30 at the fabric. These figures are from partial runs at commits 9ab436c and e86c066.
 
-Not yet done for revision 2: the whole sign-off runs of `kse_fabric-rev2` and `kse_top-rev2` (the clean run was
-stopped before them), a revision-2 top on the revision-1 top after the ECO fix of 21bd5ca, and its hand-off views.
+Not yet done for revision 2: the top's timing round above, the whole sign-off runs of `kse_fabric-rev2` and
+`kse_top-rev2` (the clean run was stopped before them), `--release` runs, and its hand-off views.
 
 ## Building and testing
 
