@@ -320,6 +320,16 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - mended timing ECO, whole sign-off with --record (SIGNOFF OPEN: ir)
+     - 21bd5ca
+     - kse_top
+     - GDS, sign-off
+     - +0.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

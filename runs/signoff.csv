@@ -38,16 +38,16 @@ kse_top,bench_kmers_per_cycle,11.58
 kse_top,bench_latency_to_result_cycles,26
 kse_top,bench_window_end_ns,44515.1
 kse_top,bench_window_start_ns,42225.3
-kse_top,cell_area_um2,3593.23
+kse_top,cell_area_um2,3733.41
 kse_top,core_area_um2,116646
 kse_top,die_area_um2,117323
 kse_top,excepted_endpoints,4981
 kse_top,exceptions,27
-kse_top,hold_slack_ns,0.0113
+kse_top,hold_slack_ns,0.013795
 kse_top,max_delays_ns,14.545
 kse_top,period_ns,0.909
-kse_top,power_mw,355.96
-kse_top,setup_slack_ns,0.00481
+kse_top,power_mw,361.411
+kse_top,setup_slack_ns,0.000753
 kse_top,synth_cells,15983
 kse_top,timed_endpoints,25944
-kse_top,wire_length_um,331532
+kse_top,wire_length_um,329959

@@ -63,4 +63,19 @@ electrical,slack,clocks`` giving electrical 13 of 13, setup +0.8 ps and hold +13
 pulled to 21bd5ca, ``make eco-kse_top`` reran only the top's ECO stage, and the top's whole run followed with
 ``--record``, which wrote the top's figures to ``runs/signoff.csv``.
 
-The whole run on the mended top had not ended when this record was written.
+.. table:: The top before and after the mended ECO
+
+   ======================================  =================  ====================
+   figure                                  clean run          after 21bd5ca
+   ======================================  =================  ====================
+   verdict                                 SIGNOFF FAIL       SIGNOFF OPEN (ir)
+   worst slew at SS                        0.341 ns           within 0.32 ns
+   setup at SS (ps)                        +0.7               +0.8
+   hold at FF (ps)                         +12.7              +13.8
+   port-register window at FF (ps)         44.3               40.1
+   cell area (um2)                         3,741.3            3,733.4
+   IR drop by sign-off, VSS                1.89%              1.89%
+   ======================================  =================  ====================
+
+The rerun took 65 minutes, the ECO included. Its record check wrote the top's 18 figures to
+``runs/signoff.csv``. The project's own checks were not run again on the mended top.

@@ -46,15 +46,17 @@ Status.
 
 ## Status
 
-Not signed off yet at every level. In the clean run of `make signoff` at commit 052ccb2, `kse_bank` and
+Not signed off at every level: `kse_bank` and `kse_fabric` are SIGNOFF PASS, `kse_top` is SIGNOFF OPEN. In the clean run of `make signoff` at commit 052ccb2, `kse_bank` and
 `kse_fabric` end their whole runs with SIGNOFF PASS, and every one of the project's own checks passes
 (latency, four-state reset, scan shift through every chain, flat timing, the top grid's IR drop and its sum per
 rail, outlines, utilization, keep-out, channels, SLVT). `kse_top` ended with SIGNOFF FAIL on two checks:
 electrical (the `test_mode` net 0.341 ns of slew against 0.32 ns, because the timing ECO's case analysis hid
 it from repair) and record (its recorded figures came from the layout before the last grid change). Commit
 21bd5ca mends the ECO, and the top's stage and whole run were repeated in the same clone (`runs/signoff_run.rst`):
-its partial run (`--only electrical,slack,clocks`) passes every item, and its whole run with `--record` had not
-ended when this was written.
+its whole run (`signoff run signoff/kse_top.toml --record`) ends with SIGNOFF OPEN, 27 checks passing (DRC,
+LVS, electrical, slack, clocks, levels and goals among them) and only ir open under its `tool:` row, with setup
++0.8 ps, hold +13.8 ps and the port-register window at 40.1 ps of 45.5 ps at FF. The own checks were not run
+again on the mended top; in the clean run they passed on the top before the fix.
 
 The top's IR drop as sign-off models it, 1.84% and 1.89% against 1%, stays open under a `tool:` row: the
 command puts each partition's power on one row of nodes through the partition's centre (`runs/top_ir.rst`). The
