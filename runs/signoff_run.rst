@@ -78,4 +78,6 @@ pulled to 21bd5ca, ``make eco-kse_top`` reran only the top's ECO stage, and the 
    ======================================  =================  ====================
 
 The rerun took 65 minutes, the ECO included. Its record check wrote the top's 18 figures to
-``runs/signoff.csv``. The project's own checks were not run again on the mended top.
+``runs/signoff.csv``. ``make checks layout-checks`` in the same clone at bf3b3dd passed every check on the mended top: flat timing
+SS func setup +0.5 ps and FF hold +9.1 ps, the top grid's IR drop 0.81% and 0.77%, scan shift through all 38
+chains, latency, four-state reset, channels and SLVT.

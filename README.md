@@ -25,7 +25,7 @@ Status.
 | setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +28.9 ps, fabric +26.7 ps, top +0.7 ps (+0.8 ps after the ECO fix) | sign-off |
 | hold at FF, uncertainty 8 ps | slack at least 0 | bank +10.8 ps, fabric +8.9 ps, top +12.7 ps (+13.8 ps after the ECO fix) | sign-off |
 | shift mode, 10 ns | slack at least 0 | met in every level's sign-off | sign-off |
-| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | met: SS func setup +0.4 ps, FF hold +9.1 ps, shift +4,106.6 ps setup and +9.1 ps hold (before the ECO fix below) | `make check-flat-timing` on the sign-off runs |
+| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | met: SS func setup +0.5 ps, FF hold +9.1 ps, shift +4,105.7 ps setup and +9.1 ps hold (on the mended top; +0.4 ps setup before the fix) | `make check-flat-timing` on the sign-off runs |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc and constrained checks pass at every level | sign-off |
 | port-register window at the top | within 45.5 ps of the mean | 44.3 ps at FF (`u_config.cfg_valid[2]`), 36.5 ps at TT, 23.1 ps at SS, in the clean run | sign-off's clocks check |
 | throughput | 11 k-mers a cycle sustained | 11.58 in the bench's workload, every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | sign-off's bench; `make throughput` at db31075 |
@@ -55,8 +55,9 @@ it from repair) and record (its recorded figures came from the layout before the
 21bd5ca mends the ECO, and the top's stage and whole run were repeated in the same clone (`runs/signoff_run.rst`):
 its whole run (`signoff run signoff/kse_top.toml --record`) ends with SIGNOFF OPEN, 27 checks passing (DRC,
 LVS, electrical, slack, clocks, levels and goals among them) and only ir open under its `tool:` row, with setup
-+0.8 ps, hold +13.8 ps and the port-register window at 40.1 ps of 45.5 ps at FF. The own checks were not run
-again on the mended top; in the clean run they passed on the top before the fix.
++0.8 ps, hold +13.8 ps and the port-register window at 40.1 ps of 45.5 ps at FF. `make checks layout-checks` on the
+mended top, in the same clone at bf3b3dd, passes every check (flat timing SS setup +0.5 ps, FF hold +9.1 ps;
+top grid IR 0.81% and 0.77%, sums 1.13% and 1.08%).
 
 The top's IR drop as sign-off models it, 1.84% and 1.89% against 1%, stays open under a `tool:` row: the
 command puts each partition's power on one row of nodes through the partition's centre (`runs/top_ir.rst`). The
