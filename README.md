@@ -17,8 +17,8 @@ north edge. `doc/kse_bank_routed.png` and `doc/kse_fabric_routed.png` show the p
 
 Every routed figure comes from one run of `make signoff` on a clean clone of commit 052ccb2 with an empty build
 folder (run record `runs/signoff_run.rst`), unless the row names another run. It built every level, ran one
-whole sign-off of each revision-1 level and then the project's own checks. Revision 2 is reported under
-Status.
+whole sign-off of each revision-1 level and then the project's own checks. Revision 2 has its own section
+below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Status.
 | shift mode, 10 ns | slack at least 0 | met in every level's sign-off | sign-off |
 | flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | met: SS func setup +0.5 ps, FF hold +9.1 ps, shift +4,105.7 ps setup and +9.1 ps hold (on the mended top; +0.4 ps setup before the fix) | `make check-flat-timing` on the sign-off runs |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc and constrained checks pass at every level | sign-off |
-| port-register window at the top | within 45.5 ps of the mean | 44.3 ps at FF (`u_config.cfg_valid[2]`), 36.5 ps at TT, 23.1 ps at SS, in the clean run | sign-off's clocks check |
+| port-register window at the top | within 45.5 ps of the mean | 44.3 ps at FF (`u_config.cfg_valid[2]`), 36.5 ps at TT, 23.1 ps at SS, in the clean run; 40.1 ps at FF after the ECO fix | sign-off's clocks check |
 | throughput | 11 k-mers a cycle sustained | 11.58 in the bench's workload, every read from a target; model 11.60 (revision 1) and 11.57 (revision 2) | sign-off's bench; `make throughput` at db31075 |
 | latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` |
 | SLVT | at most 25% of cells | 0% at every level | `make layout-checks` |
