@@ -33,6 +33,25 @@ kse_fabric,setup_slack_ns,0.026733
 kse_fabric,synth_cells,25235
 kse_fabric,timed_endpoints,27616
 kse_fabric,wire_length_um,303454
+kse_fabric-rev2,bench_cycles,50108
+kse_fabric-rev2,bench_hot_bank_final_wait_cycles,2
+kse_fabric-rev2,bench_hot_bank_outside_wait_cycles,0
+kse_fabric-rev2,bench_kmers_per_cycle,11.39
+kse_fabric-rev2,bench_latency_to_result_cycles,26
+kse_fabric-rev2,bench_window_end_ns,44564.2
+kse_fabric-rev2,bench_window_start_ns,42236.2
+kse_fabric-rev2,cell_area_um2,5255.89
+kse_fabric-rev2,core_area_um2,11026.7
+kse_fabric-rev2,die_area_um2,11270.7
+kse_fabric-rev2,excepted_endpoints,0
+kse_fabric-rev2,exceptions,2
+kse_fabric-rev2,hold_slack_ns,0.009718
+kse_fabric-rev2,period_ns,0.909
+kse_fabric-rev2,power_mw,5.43506
+kse_fabric-rev2,setup_slack_ns,0.004869
+kse_fabric-rev2,synth_cells,25318
+kse_fabric-rev2,timed_endpoints,27616
+kse_fabric-rev2,wire_length_um,308306
 kse_top,bench_cycles,50098
 kse_top,bench_kmers_per_cycle,11.58
 kse_top,bench_latency_to_result_cycles,26

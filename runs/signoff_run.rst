@@ -81,3 +81,21 @@ The rerun took 65 minutes, the ECO included. Its record check wrote the top's 18
 ``runs/signoff.csv``. ``make checks layout-checks`` in the same clone at bf3b3dd passed every check on the mended top: flat timing
 SS func setup +0.5 ps and FF hold +9.1 ps, the top grid's IR drop 0.81% and 0.77%, scan shift through all 38
 chains, latency, four-state reset, channels and SLVT.
+
+Revision 2's fabric
+-------------------
+
+In the same clone at bf3b3dd the revision-2 fabric was patched again from the revision-1 fabric of the clean
+run (``make eco-rev2-kse_fabric``, with the timing round's 5 ps target) and signed off whole with
+``signoff run signoff/kse_fabric-rev2.toml --record``::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS kse_fabric-rev2: 27 passed
+
+Setup is +4.9 ps and hold +9.7 ps, against +26.7 ps and +8.9 ps in revision 1. The patch added 501 cells and
+moved 70 (goal at most 200), and the fabric's power is 5.44 mW. The revision-2 top was not signed off, because
+it misses setup by 12.5 ps on the mended revision-1 top and has no timing round yet.

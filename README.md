@@ -109,8 +109,13 @@ the 200-cell rule, which is not yet written. Revision 2's bench passes with 11.3
 bank at most 2 cycles late against a bound of 4 (revision 1: 14), coverage 100% and mutants 27 of 30 at the
 top and 26 of 30 at the fabric. These figures are from partial runs at commits 9ab436c and e86c066.
 
-Not yet done for revision 2: the top's timing round above, the whole sign-off runs of `kse_fabric-rev2` and
-`kse_top-rev2` (the clean run was stopped before them), `--release` runs, and its hand-off views.
+In the clean clone at bf3b3dd, `make eco-rev2-kse_fabric` and the whole run `signoff run
+signoff/kse_fabric-rev2.toml --record` end with SIGNOFF PASS for `kse_fabric-rev2`: 27 checks pass (frozen,
+equiv, DRC, LVS, slack with setup +4.9 ps and hold +9.7 ps, IR 0.30%, mutants 26 of 30 and 20 of 20, the
+goals cells_moved 70 of at most 200 and the die area), and its figures are in `runs/signoff.csv`.
+
+Not yet done for revision 2: the top's timing round above and then the whole run of `kse_top-rev2`,
+`--release` runs, and its hand-off views.
 
 ## Building and testing
 
