@@ -330,6 +330,16 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - revision-2 ECO on the clean run's fabric, whole sign-off with --record (SIGNOFF PASS)
+     - bf3b3dd
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +4.9
+     - 0
+     - +9.7
+     - \-
+     - 0
+     - 48.0%
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow
