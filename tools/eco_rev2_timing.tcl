@@ -1,5 +1,6 @@
 # Timing round after the revision-2 allocator patch, in the place and route tool's own routed repair
-# It runs only where the patched fabric misses setup or hold at a corner. Flops and the clock tree stay as
+# It runs on the patched fabric, and on the top once the revision-2 fabric's views replace the first, and
+# only where the level misses setup or hold at a corner. Flops and the clock tree stay as
 # they are, other cells may be sized or buffered, no cell is removed, and legalization may shift no more
 # start cells than the ECO's move limit.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -45,10 +46,11 @@ if {!$missed} {
 
 # Constraints with the tree built
 # As in the top's timing ECO, the layout is extracted before the SDC picks its port reference register,
-# and scan_en is left free, so that hold repair also covers the shift paths.
+# and the test ports (scan_en, and test_mode at the top) are left free, so that hold repair also covers
+# the shift paths and repair does not pass over their nets.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_sdc $::env(KSE_SDC)
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $::env(KSE_REV2_FREE_PORTS)]
 
 # Start cells
 # Flops, clock gates and every cell on a clock net are left untouched and locked in place, so that the clock
