@@ -85,8 +85,10 @@ layout-checks:
 # views. The top is routed and given its timing ECO while the partitions' whole runs go on, and the
 # revision-2 fabric is patched and the revision-2 top assembled while the top's run goes on. One whole
 # sign-off run at a time. The project's own checks follow revision 1, whose runs they read. kse_bank is the
-# same master in both revisions, so it has one run.
+# same master in both revisions, so it has one run. SIGNOFF_FLAGS=--release gives every whole run the
+# release bars, under which an open item fails and the figures must equal runs/signoff.csv.
 KSE_SIGNOFF_LOGS := $(KSE_BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 final-kse_bank final-kse_fabric
@@ -96,16 +98,16 @@ signoff:
 	{ $(MAKE) --no-print-directory final-kse_top && $(MAKE) --no-print-directory eco-kse_top; } \
 	  > $(KSE_SIGNOFF_LOGS)/layout-kse_top.log 2>&1 & top=$$!; \
 	for level in kse_bank kse_fabric; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	wait $$top || { tail -n 40 $(KSE_SIGNOFF_LOGS)/layout-kse_top.log; exit 1; }; \
 	$(MAKE) --no-print-directory eco-rev2-kse_fabric gds-rev2-kse_top \
 	  > $(KSE_SIGNOFF_LOGS)/layout-rev2.log 2>&1 & rev2=$$!; \
-	$(SIGNOFF) run signoff/kse_top.toml --out build/signoff/kse_top || status=1; \
+	$(SIGNOFF) run signoff/kse_top.toml $(SIGNOFF_FLAGS) --out build/signoff/kse_top || status=1; \
 	$(MAKE) --no-print-directory checks layout-checks || status=1; \
 	if wait $$rev2; then \
 	  for level in kse_fabric-rev2 kse_top-rev2; do \
-	    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	  done; \
 	else \
 	  tail -n 40 $(KSE_SIGNOFF_LOGS)/layout-rev2.log; status=1; \

@@ -47,7 +47,7 @@ $(KSE_REV2_FABRIC)/patch/patch.tcl: $(KSE_REV2_FABRIC)/start.sha $(KSE_REV2_FABR
 # parasitics and GDS, as for the top's timing ECO.
 kse_rev2_layout = $(call kse_layout,kse_fabric) WORK_HOME=$(KSE_REV2_FABRIC) FLOW_VARIANT=eco \
   KSE_REV2_PREFIX=$(KSE_REV2_PREFIX) KSE_REV2_MOVE_LIMIT=$(KSE_REV2_MOVE_LIMIT) \
-  KSE_REV2_SETUP_MARGIN=$(KSE_REV2_SETUP_MARGIN)
+  KSE_REV2_SETUP_MARGIN=$(KSE_REV2_SETUP_MARGIN) KSE_REV2_FREE_PORTS=scan_en
 KSE_REV2_TIMING_SCRIPT := $(KSE_ROOT)/tools/eco_rev2_timing.tcl
 
 .PHONY: eco-rev2-kse_fabric views-rev2-kse_fabric
@@ -96,23 +96,42 @@ $(kse_rev2_views)/kse_fabric.lef: $(kse_rev2_views)/kse_fabric_slow.lib
 	test -f $@
 
 # Revision-2 top
-# The top keeps its revision-1 layout after the timing ECO, and its GDS is merged again with the
-# revision-2 fabric in place of the first.
+# The top starts from its revision-1 layout after the timing ECO, with the revision-2 fabric's abstract,
+# views and GDS in place of the first. The fabric's patch and timing round move the arrivals and setup
+# times at its ports, so the top gets the same timing round as the fabric, under the same move limit, and
+# its GDS is merged again.
 KSE_REV2_TOP_LEFS := $(call kse_views,kse_bank)/kse_bank.lef $(kse_rev2_views)/kse_fabric.lef
 KSE_REV2_TOP_GDS := $(call kse_results,kse_bank)/6_final.gds $(kse_rev2_results)/6_final.gds
+KSE_REV2_TOP_SLOW := $(call kse_views,kse_bank)/kse_bank_slow.lib $(kse_rev2_views)/kse_fabric_slow.lib
+KSE_REV2_TOP_FAST := $(call kse_views,kse_bank)/kse_bank_fast.lib $(kse_rev2_views)/kse_fabric_fast.lib
 kse_rev2_top_layout = $(call kse_layout,kse_top) WORK_HOME=$(KSE_REV2_TOP) FLOW_VARIANT=eco \
-  KSE_MACRO_LEFS='$(KSE_REV2_TOP_LEFS)' ADDITIONAL_GDS='$(KSE_REV2_TOP_GDS)'
+  KSE_MACRO_LEFS='$(KSE_REV2_TOP_LEFS)' ADDITIONAL_GDS='$(KSE_REV2_TOP_GDS)' \
+  KSE_SLOW_VIEWS='$(KSE_REV2_TOP_SLOW)' KSE_FAST_VIEWS='$(KSE_REV2_TOP_FAST)' \
+  KSE_REV2_PREFIX=$(KSE_REV2_PREFIX) KSE_REV2_MOVE_LIMIT=$(KSE_REV2_MOVE_LIMIT) \
+  KSE_REV2_SETUP_MARGIN=$(KSE_REV2_SETUP_MARGIN) KSE_REV2_FREE_PORTS='scan_en test_mode'
 
-.PHONY: gds-rev2-kse_top
-gds-rev2-kse_top: $(kse_rev2_top_results)/6_final.gds
+.PHONY: eco-rev2-kse_top gds-rev2-kse_top
+eco-rev2-kse_top gds-rev2-kse_top: $(kse_rev2_top_results)/6_final.odb
 
 $(KSE_REV2_TOP)/start.sha: kse_always
 	$(call kse_rev2_stamp,$(addprefix $(KSE_REV2_TOP_START)/6_final.,odb def v spef) \
-	  $(call kse_results,kse_bank)/6_final.gds $(call kse_views,kse_bank)/kse_bank.lef)
+	  $(KSE_REV2_TOP_START)/6_1_fill.sdc $(call kse_results,kse_bank)/6_final.gds $(KSE_REV2_TOP_LEFS) \
+	  $(KSE_REV2_TOP_SLOW) $(KSE_REV2_TOP_FAST))
 
-$(kse_rev2_top_results)/6_final.gds: $(KSE_REV2_TOP)/start.sha $(kse_rev2_results)/6_final.gds \
-  $(kse_rev2_views)/kse_fabric.lef
-	rm -rf $(kse_rev2_top_results)
+$(kse_rev2_top_results)/6_final.odb: $(KSE_REV2_TOP)/start.sha $(kse_rev2_results)/6_final.gds \
+  $(kse_rev2_views)/kse_fabric.lef $(kse_rev2_views)/kse_fabric_slow.lib $(kse_rev2_views)/kse_fabric_fast.lib \
+  $(KSE_REV2_TIMING_SCRIPT)
+	rm -rf $(kse_rev2_top_results) $(KSE_REV2_TOP)/logs $(KSE_REV2_TOP)/reports $(KSE_REV2_TOP)/objects
 	mkdir -p $(kse_rev2_top_results) $(KSE_REV2_TOP)/logs/asap7/kse_top/eco $(KSE_REV2_TOP)/reports/asap7/kse_top/eco
-	cp $(foreach file,odb def v spef,$(KSE_REV2_TOP_START)/6_final.$(file)) $(kse_rev2_top_results)/
-	$(kse_rev2_top_layout) do-gds
+	cp $(KSE_REV2_TOP_START)/6_final.odb $(kse_rev2_top_results)/6_1_fill.odb
+	cp $(KSE_REV2_TOP_START)/6_1_fill.sdc $(kse_rev2_top_results)/6_1_fill.sdc
+	$(kse_rev2_top_layout) RUN_SCRIPT=$(KSE_REV2_TIMING_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_timing run
+	$(kse_rev2_top_layout) do-6_report do-gds
+	KSE_DB=$@ KSE_DEF=$(kse_rev2_top_results)/6_final.def \
+	  $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_def.tcl > $(KSE_REV2_TOP)/final_def.log
+	grep -hv "^\(moved\|resized\|removed\) " $(KSE_REV2_TOP)/reports/asap7/kse_top/eco/6_0_eco_timing.txt
+	cat $(KSE_REV2_TOP)/reports/asap7/kse_top/eco/6_timing.rpt
+
+$(kse_rev2_top_results)/6_final.gds $(kse_rev2_top_results)/6_final.def $(kse_rev2_top_results)/6_final.v: \
+  $(kse_rev2_top_results)/6_final.odb
+	test -f $@

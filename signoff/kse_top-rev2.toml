@@ -18,8 +18,10 @@ name = "fakeregfile_128x64"
 model = ["build/rev2/src/rtl/macros/fakeregfile_128x64.v"]
 
 # Layout
-# The revision-2 top keeps the layout of revision 1 after its timing ECO, with the revision-2 fabric's views
-# and GDS in place of the first (make gds-rev2-kse_top).
+# The revision-2 top is revision 1's top after its timing ECO, with the revision-2 fabric's abstract, views
+# and GDS in place of the first, and the timing round that the new views call for (make eco-rev2-kse_top):
+# on revision 1's layout the path from u_bank1/rev_data[45] to u_fabric/rev_data[109] missed setup by
+# 12.5 ps, since the fabric's own timing round put a hold buffer on that input.
 [vars]
 rev1 = "build/kse_top/results/asap7/kse_top/eco"
 
@@ -28,11 +30,23 @@ synth = "build/kse_top/synth/kse_top.v"
 def = "build/rev2/kse_top/results/asap7/kse_top/eco/6_final.def"
 gds = "build/rev2/kse_top/results/asap7/kse_top/eco/6_final.gds"
 
-# The top's netlist and clock tree are held to revision 1's. Its placement and wiring are revision 1's DEF
-# itself, copied by make gds-rev2-kse_top, which sign-off does not compare with itself.
+# The top's logic, clock tree, pins, outline and placement are held to revision 1's. The timing round may
+# only size cells and add buffers; it keeps every flop and clock cell in place, and the cell in the except
+# list is the one that legalization shifted beside a resized cell (reports/asap7/kse_top/eco/6_0_eco_timing.txt
+# in build/rev2/kse_top).
 [frozen]
-start = "$rev1/6_final.v"
-keep = ["netlist", "clock_tree"]
+start = "$rev1/6_final.def"
+keep = ["logic", "clock_tree", "pins", "outline", "placement"]
+reason = "revision-2 timing round at the top: a cell shifted by legalization beside a resized buffer"
+except = ["hold3668"]
+
+# ECO targets, as for the revision-2 fabric
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[goal]]
+figure = "cells_added"
 
 [[mode]]
 name = "func"
