@@ -435,7 +435,9 @@ revisions.
    ``kse_fabric``  as built                                the ECO of the stage-one allocators,
                                                            with the same outline, pins and grid
    ``kse_top``     as built, with its timing ECO           revision 1's top layout with the
-                                                           revision-2 fabric
+                                                           revision-2 fabric and a timing round
+                                                           of its own (one buffer sized, two
+                                                           added, one cell moved)
    ==============  ======================================  ======================================
 
 The outline, pins, keep-out, supplies, clocks, resets and budgets of

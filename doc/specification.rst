@@ -952,6 +952,14 @@ cells to the fabric and no register (25,318 against 25,235). It is patched into
 the routed fabric with clock tree and placement frozen, and at most 200
 existing cells may move.
 
+The top keeps its revision-1 layout and takes the revision-2 fabric's views
+and GDS. The fabric's timing round changes the delays behind its ports, so the
+top gets the same timing round under the same rule: it may size cells and add
+buffers, keeps every flop and clock cell where it is, and may move at most 200
+existing cells. On the layouts of commit dde9531 it sized one buffer, added
+two and moved one cell, for the one path from ``u_bank1`` into ``u_fabric``
+that the new views took under zero.
+
 The rule applies only where credits are counted (``COUNT_CREDITS`` = 1), which
 is the fabric's four routers. The bank's stage-two router counts no credits,
 because its sub-bank takes a k-mer in every cycle that it does not block, so

@@ -176,12 +176,36 @@ Spread by pin length, the routed layout with the bank at ten times its power rea
 The straps take 432 more M6 tracks (8.8% of the die's height) wherever they run, over the banks as well,
 where the top routes on M6 and M7 only. The rebuilt grid was not routed.
 
+On the rebuilt top
+------------------
+
+The top was then rebuilt on the new grid and routed. In the clean run of ``make signoff`` at commit 052ccb2
+(``runs/signoff_run.rst``), and on the top after the ECO fix of 21bd5ca, the figures were:
+
+.. table:: The top's drop on the routed top with M6 straps at 2.88 um
+
+   ==============================================  =========  =========
+   run                                             VDD (%)    VSS (%)
+   ==============================================  =========  =========
+   sign-off ``ir``, clean run at 052ccb2           1.839      1.889
+   sign-off ``ir``, top after the fix (21bd5ca)    1.839      1.889
+   ``make check-top-grid-ir``, clean run           0.81       0.77
+   ``make check-top-grid-ir``, after the fix       0.81       0.77
+   sum with the bank's own drop, after the fix     1.13       1.08
+   ==============================================  =========  =========
+
+Sign-off's figure fell from 2.34% to 1.84% with the denser straps, but still rests on one row of nodes
+through each partition's centre, and its worst node is that row in ``u_bank1``.
+
+The row was tried again with sign-off 1.6d on the same layout (the clean clone's top of 21bd5ca, in a run
+``signoff run signoff/kse_top.toml --only ir`` of its own): it reads 1.8389% on VDD and 1.8894% on VSS,
+12.9 and 13.2 mV at ``u_bank1`` (294.234, 187.38), the same as before. The ``tool:`` rows
+``kse_top:ir`` and ``ir_sum`` therefore stay in ``signoff/pending``.
+
 What was not run
 ----------------
 
-* The top has not been rebuilt or routed with the new grid. The scratch DEFs keep the old signal wires,
-  which the new straps overlap, so neither routing nor DRC of the new grid has been seen.
-* Sign-off was not run. Its ``ir`` check will still put each partition's current on one line.
 * The draw of each partition comes from its own run with ideal pins. The drop along the pins between the
   top's crossings is counted in the top's figure and in no partition's.
-* ``check-top-grid-ir`` is not yet in the list of ``make checks``.
+* No other placement of a partition's current than the two above (its own draw, and by pin length) was
+  tried in the project's check.
