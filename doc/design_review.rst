@@ -90,9 +90,11 @@ C    A table read during traffic takes   high      Table reads are refused like 
      miss. A start during the 256-cycle            while busy.
      clear does the same.
 D    The frozen allocator had no         high      A registered oldest-is-final    the router's trial
-     oldest-is-final signal and no                 bit per input and output in     synthesis, later the ECO run
-     slack for the revision-2                      revision 1, and slack kept in
-     qualifier.                                    the allocator loop.
+     oldest-is-final signal and no                 bit per input and output in     synthesis; ``make
+     slack for the revision-2                      revision 1, and slack kept in   eco-rev2-kse_fabric`` (no
+     qualifier.                                    the allocator loop.             flop added) with the whole
+                                                                                   run of ``kse_fabric-rev2``
+                                                                                   (frozen, equiv, slack)
 E    A diagonal that advances every      medium    The diagonal advances only      the model's hot-spot case,
      cycle can lock to a credit                    after every stored request on   ``+test=hotspot`` with
      returning every fourth cycle and              it was granted once.            low-complexity reads from
@@ -122,12 +124,12 @@ H    The ``apb_pready`` flop was reset   medium    ``apb_pready`` is ANDed with 
      inside the reset.
 I    Row A at the chosen depth. At       high      ``BUFFER_DEPTH`` is 6, where    the model's throughput
      depth 5 the model of commit                   the model gives 11.60 for       table, ``+test=workload``,
-     61fc59f gives revision 2 11.28,               revision 1 and 11.57 for        the revision-2 bench run
-     but the workload run of revision 1            revision 2 on the               after the ECO
+     61fc59f gives revision 2 11.28,               revision 1 and 11.57 for        the revision-2 bench (11.39
+     but the workload run of revision 1            revision 2 on the               in ``kse_fabric-rev2``'s run)
      is 0.29 below the model there                 specification's workload
      (11.11 against 11.40), which                  (11.08 for revision 2 at depth
-     leaves revision 2 at about 11.0               5). The cell counts at depth 6
-     with no margin, and an ECO cannot             are not yet measured.
+     leaves revision 2 at about 11.0               5). At depth 6 synthesis gives
+     with no margin, and an ECO cannot             118,321 cells in all.
      add an entry.
 J    With every read from a target, a    high      A waiting drain read forces     ``+test=workload``, the
      drain needs a counter read in                 its bubble after 4 cycles       model's throughput table
@@ -145,17 +147,17 @@ J    With every read from a target, a    high      A waiting drain read forces  
      run then had one read in ten from             commit ffe00e4 with the
      no target and did not show it.                workload drawing every read
                                                    from a target.
-K    The core reset synchronizer's      high      One three-stage synchronizer    sign-off's crossings at the
+K    The core reset synchronizer's       high      One three-stage synchronizer    sign-off's crossings at the
      stage 2 fed six copies of its                 with six distribution flops     top (reset/rst_n passes),
-     third stage, which the top's                  behind its third stage, all     gatesim at the bank (22 of
-     sign-off fails (crossings,                    cleared by the pin. The tree    22), ``+test=core_reset`` and
-     reset/rst_n, at commit 1d5121b).              is asserted at once and         ``+test=apb_reset`` with the
-     With plain distribution flops                 released on the fourth edge     release edge checked,
-     (commit b1c7813) the partitions'              after the pin rises, one        ``make check-reset-x`` with
-     ``rst_n`` kept a random start                 later than before. The          every branch of the tree
-     value until the first clock edge,             release comes while their D     checked before the first
-     and every gate-level run from a               is still 0.                     edge
-     random start failed at 0 ns.
+     third stage, which the top's sign-            behind its third stage, all     gatesim at the bank (22 of
+     off fails (crossings, reset/rst_n,            cleared by the pin. The tree    22), ``+test=core_reset``
+     at commit 1d5121b). With plain                is asserted at once and         and ``+test=apb_reset`` with
+     distribution flops (commit                    released on the fourth edge     the release edge checked,
+     b1c7813) the partitions' ``rst_n``            after the pin rises, one later  ``make check-reset-x`` with
+     kept a random start value until               than before. The release comes  every branch of the tree
+     the first clock edge, and every               while their D is still 0.       checked before the first
+     gate-level run from a random start                                            edge
+     failed at 0 ns.
 ===  ==================================  ========  ==============================  ============================
 
 Row K changes the reset architecture, so the change was reviewed on its own.
