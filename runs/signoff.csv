@@ -70,3 +70,23 @@ kse_top,setup_slack_ns,0.000753
 kse_top,synth_cells,15983
 kse_top,timed_endpoints,25944
 kse_top,wire_length_um,329959
+kse_top-rev2,bench_cycles,50108
+kse_top-rev2,bench_hot_bank_final_wait_cycles,2
+kse_top-rev2,bench_hot_bank_outside_wait_cycles,0
+kse_top-rev2,bench_kmers_per_cycle,11.39
+kse_top-rev2,bench_latency_to_result_cycles,26
+kse_top-rev2,bench_window_end_ns,44564.2
+kse_top-rev2,bench_window_start_ns,42236.2
+kse_top-rev2,cell_area_um2,3733.6
+kse_top-rev2,core_area_um2,116646
+kse_top-rev2,die_area_um2,117323
+kse_top-rev2,excepted_endpoints,4981
+kse_top-rev2,exceptions,27
+kse_top-rev2,hold_slack_ns,0.013417
+kse_top-rev2,max_delays_ns,14.545
+kse_top-rev2,period_ns,0.909
+kse_top-rev2,power_mw,361.255
+kse_top-rev2,setup_slack_ns,0.000753
+kse_top-rev2,synth_cells,15983
+kse_top-rev2,timed_endpoints,25944
+kse_top-rev2,wire_length_um,329903
