@@ -27,6 +27,10 @@ help:
 	@echo "make early-LEVEL  sign-off's early constraint checks, as CI runs them"
 	@echo "make ci           the continuous-integration set"
 	@echo "make signoff      every level of both revisions from a clean checkout, then sign-off"
+	@echo "                  (SIGNOFF_FLAGS=--release for the release bars)"
+	@echo "make eco-rev2-kse_fabric  revision 2: the allocator patch on the routed fabric, and its views"
+	@echo "make eco-rev2-kse_top     revision 2: the top with the new fabric and its timing round"
+	@echo "make handoff      hand-off views of every level of both revisions (handoff-rev1, handoff-rev2)"
 
 # Bench
 bench:

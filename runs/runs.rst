@@ -340,6 +340,36 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - 48.0%
+   * - revision-2 fabric's views on the mended top, --only slack
+     - e06c411
+     - kse_top-rev2
+     - GDS, sign-off
+     - -12.5
+     - -12.5
+     - +13.4
+     - \-
+     - \-
+     - \-
+   * - revision-2 timing round at the top (make eco-rev2-kse_top), flow's own report
+     - dde9531
+     - kse_top-rev2
+     - GDS
+     - +6.2
+     - 0
+     - +20.5
+     - \-
+     - \-
+     - \-
+   * - revision-2 top, whole sign-off with --record (SIGNOFF OPEN: ir)
+     - 29c72e1
+     - kse_top-rev2
+     - GDS, sign-off
+     - +0.8
+     - 0
+     - +13.4
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

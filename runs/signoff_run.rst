@@ -97,5 +97,65 @@ run (``make eco-rev2-kse_fabric``, with the timing round's 5 ps target) and sign
    SIGNOFF PASS kse_fabric-rev2: 27 passed
 
 Setup is +4.9 ps and hold +9.7 ps, against +26.7 ps and +8.9 ps in revision 1. The patch added 501 cells and
-moved 70 (goal at most 200), and the fabric's power is 5.44 mW. The revision-2 top was not signed off, because
-it misses setup by 12.5 ps on the mended revision-1 top and has no timing round yet.
+moved 70 (goal at most 200), and the fabric's power is 5.44 mW. The revision-2 top was not signed off then,
+because it missed setup by 12.5 ps on the mended revision-1 top and had no timing round yet.
+
+Revision 2's top
+----------------
+
+With the revision-2 fabric's views on the mended revision-1 top, ``signoff run signoff/kse_top-rev2.toml
+--only slack`` (commit e06c411, the working build, whose layouts equal the clone's) failed one path::
+
+   Startpoint: u_bank1 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_fabric (rising edge-triggered flip-flop clocked by clk)
+     0.6788 ^ u_bank1/rev_data[45] (kse_bank)
+     0.8094 ^ load_slew4752/Y (HB1xp67_ASAP7_75t_L)
+     0.9400 ^ load_slew4876/Y (HB1xp67_ASAP7_75t_L)
+     1.0517 ^ load_slew4901/Y (BUFx2_ASAP7_75t_R)
+     1.0608 ^ u_fabric/rev_data[109] (kse_fabric)
+     1.0482   data required time
+    -0.0125   slack (VIOLATED)
+
+The fabric's setup time at ``rev_data[109]`` is 32 ps later in the revision-2 view than in revision 1's
+(first table entry -59.7 against -92.0 ps at SS), and its hold time 28 ps earlier. The input's path inside the
+fabric gained a buffer, ``eco_rev2_timing_hold12485`` (33.9 ps), from the fabric's timing round; at the fabric
+the input keeps 190 ps of setup slack against its budget, so the round had no reason to avoid it. On the top's
+side the path runs through two HB1xp67 delay cells of the revision-1 timing ECO, 131 ps each, used there as
+slew buffers: ``tools/eco_timing.tcl`` does not apply the flow's list of cells not to use, and the revision-1
+ECO's netlist holds 6,104 HB cells, none of which the routed top had (its library cells in ``6_final.v`` went
+from 19,384 to 24,775). This is left as it is in revision 1, whose layout is signed off.
+
+Commit dde9531 gives the top the revision-2 timing round (``make eco-rev2-kse_top``): the revision-1 top with
+the revision-2 fabric's abstract, views and GDS, ``tools/eco_rev2_timing.tcl`` with the flow's list of cells
+not to use, flops and clock cells locked, ``scan_en`` and ``test_mode`` free, a 5 ps target and the limit of 200
+moved cells, then the finishing stage and GDS. Its report::
+
+   before: setup and hold in ps by corner (slow fast) -22.8 46.9 235.8 20.5
+   after: setup and hold in ps by corner (slow fast) 6.2 48.2 235.8 20.5
+   cells added by the repair 2
+   cells resized 1
+   cells removed 0
+   cells moved 1
+
+It sized ``load_slew4752`` from HB1xp67 to BUFx2, added two BUFx3 and shifted ``hold3668``, the one cell in
+the configuration's ``[frozen]`` except list. In the working build and in the clean clone the stage wrote the
+same netlist and DEF. In the clean clone at 29c72e1 (the clean run's revision-1 layouts and the revision-2
+fabric of its whole run), ``signoff run signoff/kse_top-rev2.toml --record`` took 51 minutes::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8389 % (at most 1), 12.9 mV at u_bank1 (294.234, 187.38) [open: tool: ...]
+           fail drop/VSS: 1.8894 % (at most 1), 13.2 mV at u_bank1 (294.426, 187.376) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF OPEN kse_top-rev2 (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup is +0.8 ps (``u_intake.unit_first`` to ``u_intake.unit_window[29]``, the same top-level path as in
+revision 1), hold +13.4 ps, the port-register window 40.2 ps of 45.5 ps at FF, power 361.3 mW, and the bench's
+11.39 k-mers a cycle with final k-mers beside a hot bank at most 2 cycles late. Lock is not applicable in
+that clone, which has no locked files beside it. The run's 20 figures are in ``runs/signoff.csv``.

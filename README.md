@@ -84,8 +84,8 @@ Open:
 - The top's setup slack is +0.7 ps in the clean run and +0.8 ps after the ECO fix, and flat timing's SS setup
   +0.4 ps. The flow's partition views come from its own extraction, which reads about 8% more wire capacitance
   than sign-off's, so the top's setup is a little pessimistic there and its hold a few ps optimistic.
-- Revision 2 (below) has no whole sign-off run yet, and no level has had a `--release` run. Release 1.0 is
-  therefore not declared.
+- No level has had a `--release` run yet, and release 1.0 is therefore not declared. A clean `make signoff
+  SIGNOFF_FLAGS=--release` of both revisions is under way at the time of this commit.
 
 ## Revision 2
 
@@ -94,28 +94,28 @@ four stage-one routers in `kse_fabric`, because the bank's stage-two router coun
 last credit to keep (specification, section Revision 2). `kse_bank` is therefore the same master in both
 revisions. The change is two patches in `eco/` on the frozen RTL and bench, and `make eco-rev2-kse_fabric`
 brings it into the routed fabric: resynthesis, the changed cones copied into the database, new cells placed
-with the others locked, incremental routing, fill, GDS and views. `make gds-rev2-kse_top` assembles the
-revision-2 top from the frozen top layout and the new fabric.
+with the others locked, incremental routing, fill, GDS and views. `make eco-rev2-kse_top` builds the
+revision-2 top from the frozen top layout and the new fabric, with a timing round of its own.
 
 On the revision-1 fabric of the clean run's inputs, the patch added 501 cells (229 of logic, 272 timing
-buffers), removed 138 and moved 70 existing cells (at most 200 allowed). `signoff run
-signoff/kse_fabric-rev2.toml --only frozen,equiv,slack,electrical,routing,placement,goals` passes, with setup
-+4.9 ps and hold +9.7 ps, and eqcheck proves the patched layout equal to the patched RTL. The revision-2 top
-met slack with the new fabric's views on the top before the ECO fix of 21bd5ca (+0.7 ps setup, +12.4 ps
-hold, `--only slack`). On the mended top it misses setup by 12.5 ps on one path, `u_bank1/rev_data[45]` to
-`u_fabric/rev_data[109]` (`signoff run signoff/kse_top-rev2.toml --only slack,electrical,clocks,frozen` at
-9d0ef27, with frozen, electrical and clocks passing), so the revision-2 top needs its own timing round within
-the 200-cell rule, which is not yet written. Revision 2's bench passes with 11.39 k-mers a cycle (at least 11.0), final k-mers beside a hot
-bank at most 2 cycles late against a bound of 4 (revision 1: 14), coverage 100% and mutants 27 of 30 at the
-top and 26 of 30 at the fabric. These figures are from partial runs at commits 9ab436c and e86c066.
+buffers), removed 138 and moved 70 existing cells (at most 200 allowed), and eqcheck proves the patched layout
+equal to the patched RTL. In the clean clone at bf3b3dd, the whole run `signoff run
+signoff/kse_fabric-rev2.toml --record` ends with SIGNOFF PASS for `kse_fabric-rev2`: 27 checks pass (frozen,
+equiv, DRC, LVS, slack with setup +4.9 ps and hold +9.7 ps, IR 0.30%, mutants 26 of 30 and 20 of 20, the goals
+cells_moved 70 of at most 200 and the die area).
 
-In the clean clone at bf3b3dd, `make eco-rev2-kse_fabric` and the whole run `signoff run
-signoff/kse_fabric-rev2.toml --record` end with SIGNOFF PASS for `kse_fabric-rev2`: 27 checks pass (frozen,
-equiv, DRC, LVS, slack with setup +4.9 ps and hold +9.7 ps, IR 0.30%, mutants 26 of 30 and 20 of 20, the
-goals cells_moved 70 of at most 200 and the die area), and its figures are in `runs/signoff.csv`.
+The revision-2 fabric's views made one path of the mended top miss setup by 12.5 ps (`u_bank1/rev_data[45]` to
+`u_fabric/rev_data[109]`, through a hold buffer that the fabric's timing round added on that input). `make
+eco-rev2-kse_top` therefore gives the top the same timing round under the same rules (commit dde9531): it sized
+one buffer, added two and moved one cell. The whole run `signoff run signoff/kse_top-rev2.toml --record`, in
+the clean clone at 29c72e1, ends with SIGNOFF OPEN for `kse_top-rev2`: 28 checks pass (frozen, equiv, DRC,
+LVS, slack with setup +0.8 ps and hold +13.4 ps, clocks, levels, goals), and only ir is open, under the same
+`tool:` row as revision 1's top (1.84% and 1.89%). Revision 2's bench passes with 11.39 k-mers a cycle (at
+least 11.0), final k-mers beside a hot bank at most 2 cycles late against a bound of 4 (revision 1: 14),
+coverage 100%, and mutants 27 of 30 at the top and 26 of 30 at the fabric (run record `runs/signoff_run.rst`).
 
-Not yet done for revision 2: the top's timing round above and then the whole run of `kse_top-rev2`,
-`--release` runs, and its hand-off views.
+`make handoff-rev2` built all 33 views of revision 2 on those layouts (working build at dde9531, whose
+revision-2 netlists and DEFs equal the clone's), and `make handoff-rev1` all 33 of revision 1 at 21bd5ca.
 
 ## Building and testing
 
@@ -131,8 +131,8 @@ their views, then the top and its timing ECO while the partitions' whole sign-of
 run while the revision-2 fabric is patched and the revision-2 top assembled, the project's own checks (`make
 checks layout-checks`), and the whole runs of the two revision-2 levels. It runs outside CI. `make handoff`
 writes the views that chip integration takes for both revisions (`doc/integration.rst`). `make help` lists the
-other targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, eco-rev2-kse_fabric, the
-own checks).
+other targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, eco-rev2-kse_fabric,
+eco-rev2-kse_top, the own checks).
 
 Required tools: the installed `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts with
 OpenROAD and the ASAP7 platform; Verilator 5; Yosys; Python 3; rumur for `make model`. Synthesis, placement and
