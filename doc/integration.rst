@@ -13,8 +13,9 @@ registers and transfer rules are in the Port and register interface, and the
 design is in the Specification of the k-mer search engine.
 
 Two revisions ship. Revision 1 is the design as built. Revision 2 is a
-functional ECO of the fabric alone, described at the end of this guide. Both
-have the same outline, pins, supplies, clocks, resets and budgets.
+functional ECO of the fabric, with a timing round at the top that sizes one
+buffer and adds two, described at the end of this guide. Both have the same
+outline, pins, supplies, clocks, resets and budgets.
 
 Hand-off views
 ==============

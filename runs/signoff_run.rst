@@ -119,7 +119,16 @@ With the revision-2 fabric's views on the mended revision-1 top, ``signoff run s
 The fabric's setup time at ``rev_data[109]`` is 32 ps later in the revision-2 view than in revision 1's
 (first table entry -59.7 against -92.0 ps at SS), and its hold time 28 ps earlier. The input's path inside the
 fabric gained a buffer, ``eco_rev2_timing_hold12485`` (33.9 ps), from the fabric's timing round; at the fabric
-the input keeps 190 ps of setup slack against its budget, so the round had no reason to avoid it. On the top's
+the input keeps 190 ps of setup slack against its budget, so the round had no reason to avoid it. The fabric
+met hold before the round (+9.7 ps at FF), and the round's log says why it added hold buffers at all::
+
+   [INFO RSZ-9495] 356 endpoints meet hold too narrowly for coupling and variation. They are padded for up
+   to 0.6 % of the area (3 % under skew on purpose); a -hold_margin just under 0 (HOLD_SLACK_MARGIN) leaves
+   that out, and lets hold fail by that much
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+
+With ``-hold_margin 0`` the repair pads narrow hold paths, ports among them. The revision-2 fabric is left as
+it was signed off. On the top's
 side the path runs through two HB1xp67 delay cells of the revision-1 timing ECO, 131 ps each, used there as
 slew buffers: ``tools/eco_timing.tcl`` does not apply the flow's list of cells not to use, and the revision-1
 ECO's netlist holds 6,104 HB cells, none of which the routed top had (its library cells in ``6_final.v`` went
