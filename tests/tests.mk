@@ -162,5 +162,15 @@ check-ir-sum:
 check-flat-timing:
 	$(MAKE) --no-print-directory -k $(KSE_FLAT_SESSIONS)
 
+# Revision 2: the same sessions on the revision-2 top and fabric of their whole runs, with the banks of
+# revision 1, which is the same master.
+.PHONY: check-flat-timing-rev2
+check-flat-timing-rev2:
+	$(MAKE) --no-print-directory -k $(KSE_FLAT_SESSIONS) KSE_FLAT_OUT=$(KSE_FLAT_OUT)-rev2 \
+	  KSE_FLAT_NETLIST_kse_top=$(KSE_FLAT_RUNS)/kse_top-rev2/layout/final.v \
+	  KSE_FLAT_SPEF_kse_top=$(KSE_FLAT_RUNS)/kse_top-rev2/parasitics/SS.spef \
+	  KSE_FLAT_NETLIST_kse_fabric=$(KSE_FLAT_RUNS)/kse_fabric-rev2/layout/final.v \
+	  KSE_FLAT_SPEF_kse_fabric=$(KSE_FLAT_RUNS)/kse_fabric-rev2/parasitics/SS.spef
+
 .PHONY: FORCE
 FORCE:
