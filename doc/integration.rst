@@ -220,16 +220,17 @@ grid and 1% inside each partition.
    ===========  ======
    each bank    86.74
    fabric       5.40
-   whole block  361.45
+   whole block  361.41
    ===========  ======
 
 The drops and powers are the figures ``ir_drop_pct``, ``ir_drop_mv`` and
-``power_mw`` of each level's sign-off run in ``make signoff`` at commit
-052ccb2. Each bank's power includes 80.91 mW of SRAM (``macro_power_mw`` of the
+``power_mw`` of each level's sign-off run in the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` at commit ff8d01a, and equal those of the clean run
+at 052ccb2. Each bank's power includes 80.91 mW of SRAM (``macro_power_mw`` of the
 same run), which is the macros' own Liberty power plus the 32 mW that the
 specification adds for its eight ``fakeram_256x64`` (2.5 mW each) and four
 ``fakeregfile_128x64`` (3 mW each). The block's power counts each partition
-at its own run's figure (4 x 86.74 + 5.40 = 352.37 mW of the 361.45 mW).
+at its own run's figure (4 x 86.74 + 5.40 = 352.37 mW of the 361.41 mW; 361.25 mW in revision 2, with the fabric at 5.44 mW).
 
 Sign-off's check of the top feeds each partition's whole power into the top's
 grid on one row of the partition's pin nodes through its centre, while a
@@ -238,7 +239,7 @@ top's IR drop). Its figure for ``kse_top`` is therefore pessimistic. It fails
 the 1% (1.839% on VDD and 1.889% on VSS, both in ``u_bank1``), and the
 project's own check of the top's grid (``make check-top-grid-ir``), which puts
 each partition's current where the partition draws it, stands in for it on
-the pending list. In the same ``make signoff`` at commit 052ccb2 that check
+the pending list. In the same release run that check
 read 0.814% on VDD and 0.770% on VSS on the routed top, worst at a supply pin
 of ``u_bank0`` (``build/checks/top_grid_ir/grid.log``).
 
@@ -277,15 +278,15 @@ reference registers with their arrivals in its first lines.
    ======================  ================  ================
 
 The delays are those that the functional SDCs of ``make handoff-rev1`` list,
-run at commit 21bd5ca with the extraction guards described under Hand-off
+run in the release run's clone of ff8d01a (the same as at 21bd5ca) with the extraction guards described under Hand-off
 views. The shift SDCs name reference registers of their own, whose arrivals
 differ from these by up to 20.5 ps (the block's ``clk`` at FF).
 
 Every register on a port path is clocked within 5% of the period of the mean
 arrival, at every corner. That is 45.45 ps for ``clk`` in the functional mode
 and 500 ps for ``pclk`` and for both clocks in shift. The top's sign-off run
-in ``make signoff`` at commit 052ccb2 gives 44.3 ps for ``clk`` at FF as its
-largest offset. A chip whose tree meets the block's insertion delay therefore
+in the release run gives 40.1 ps for ``clk`` at FF as its largest offset
+(40.2 ps in revision 2). A chip whose tree meets the block's insertion delay therefore
 sees each port register within that window of it.
 
 Resets

@@ -168,3 +168,53 @@ Setup is +0.8 ps (``u_intake.unit_first`` to ``u_intake.unit_window[29]``, the s
 revision 1), hold +13.4 ps, the port-register window 40.2 ps of 45.5 ps at FF, power 361.3 mW, and the bench's
 11.39 k-mers a cycle with final k-mers beside a hot bank at most 2 cycles late. Lock is not applicable in
 that clone, which has no locked files beside it. The run's 20 figures are in ``runs/signoff.csv``.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit ff8d01a, in ``/work/rel1`` beside the
+project's locked files, with ``build`` a link to an empty folder, the flow at four threads and an empty
+``HOME``. It started at 01:45 UTC and ended at 04:39 UTC, 2 hours and 54 minutes in all. The partitions reached GDS side by
+side in 12 minutes. Every layout it built equals the earlier one of the same commit inputs: the revision-1
+netlists of the bank, fabric and top (after its ECO) equal those of the clean run at 052ccb2 with the top ECO
+of 21bd5ca, and the revision-2 top's netlist and DEF equal those of 29c72e1 (``6_final.v`` digests compared).
+
+.. table:: Verdicts of the release run (commit ff8d01a)
+
+   ===================  =============  ==========  ==========  ================  ==========================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed
+   ===================  =============  ==========  ==========  ================  ==========================
+   ``kse_bank``         SIGNOFF PASS   +28.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +26.7       +8.9        0.30%
+   ``kse_top``          SIGNOFF FAIL   +0.8        +13.8       1.89%             ir
+   ``kse_fabric-rev2``  SIGNOFF FAIL   +4.9        +9.7        0.30%             mutants
+   ``kse_top-rev2``     SIGNOFF FAIL   +0.8        +13.4       1.89%             ir, levels
+   ===================  =============  ==========  ==========  ================  ==========================
+
+Every figure lay within 2% of ``runs/signoff.csv`` (record passes at every level), and lock passed at every
+level. The project's own checks (``make checks layout-checks``) passed in full: latency 12 cycles, four-state
+reset, scan shift through 5, 8 and 38 chains, flat timing SS func setup +0.5 ps, FF hold +9.1 ps and shift
+met, the top grid's IR drop 0.814% and 0.770% with sums of 1.134% and 1.076%, outlines, utilization (bank
+51.6%, fabric 49.4% of the core less the keep-out), keep-out, pins, partition orientation, channels 3.78 to
+11.88 um, and SLVT 0% at every level.
+
+``kse_top-rev2`` also fails levels, which needs the revision-2 fabric's run to say PASS, and it says FAIL
+(below). At the top, the ir check fails; in every plain run it has been open under its ``tool:`` row, since its figure rests on one row of nodes
+through each partition's centre (``runs/top_ir.rst``), and an open item fails a release.
+
+The revision-2 fabric fails mutants at the release bars, which count the main bench alone: 25 of 30, against
+26 of 30 in its plain run of bf3b3dd, where the fabric's partition bench is added. The five survivors are all
+in the update of ``final_pending`` in ``kse_router_input.sv``. Each was run again by hand with the mutant bench
+that the run built, on ``+test=hot_bank`` with every read's extra wait printed: with mutants 12, 17, 28 and 29
+every read's wait equals that without a mutant, and with mutant 15 one read (bank 2 hot, its third read) waits
+one cycle more, 1 against 0. The test's bound is 4 cycles. A wrongly cleared ``final_pending`` makes a final
+k-mer wait for a second credit, and the flood of the test returns credits fast enough that this costs at most
+a cycle, so the test cannot tell. No better test exists yet.
+
+The hand-off views of both revisions were built in the same clone from the run's layouts, ``make
+handoff-rev1`` (41 minutes) and ``make handoff-rev2`` (37 minutes), 33 views each, and
+``scripts/check_handoff.py`` found every SPEF net with its connections. The pictures in ``doc/`` come from
+the same layouts (``make routed-pictures-LEVEL``).
+
+Revision 2 was also timed flat from the whole runs of 29c72e1, whose layouts are these, with ``make
+check-flat-timing-rev2``: SS func setup +0.5 ps, FF hold +9.7 ps, shift setup +4,105.5 ps and hold +9.7 ps.
