@@ -18,11 +18,12 @@ model = ["build/rev2/src/rtl/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["build/rev2/src/rtl/macros/fakeregfile_128x64.v"]
 
-# Partition bench of the fabric, with the last-credit check on its fwd_ ports
+# Partition bench of the fabric, with the last-credit check on its fwd_ ports, in random traffic and in the
+# directed last-credit cases of every stage-one input and output
 [[extra_bench]]
 top = "kse_fabric_tb"
 files = ["build/rev2/src/tb/kse_reference.sv", "build/rev2/src/tb/kse_rev2_reserve_check.sv", "build/rev2/src/tb/kse_fabric_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+last_credit"]
 
 # Layout
 # The revision-2 layout is revision 1's routed fabric with the allocator patch (make eco-rev2-kse_fabric),
