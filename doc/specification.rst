@@ -1002,6 +1002,29 @@ revision 2 only. The assertion counts each ``fwd_`` link's credits from
 ``fwd_valid`` and ``fwd_credit`` and fails when an output's last credit goes
 to a flit that is not final. It is bound in the fabric's partition bench.
 
+The partition bench also runs directed last-credit cases (``+last_credit``)
+on every input and output of the four stage-one routers, each from reset,
+with a second input of the same router setting the output's credit count. The
+first case measures two latencies, from a lane to ``fwd_valid`` with credits
+to spare (2 cycles) and from a returned credit to ``fwd_valid`` (1 cycle), and
+every later case must give them exactly.
+
+.. table:: Directed last-credit cases of the partition bench
+
+   ==================================================  ====================================================
+   Case                                                Expected
+   ==================================================  ====================================================
+   final flit arriving at one credit                   leaves with the free latency
+   ordinary flit arriving at one credit                waits, and leaves one cycle after the next credit
+   final flit queued behind an ordinary flit, one      the ordinary flit leaves one cycle after the credit,
+   credit left, then one credit returned               the final flit in the next cycle
+   two ordinary flits in the same case                 the second one waits
+   final flit sent from two cycles before to two       leaves one cycle after the flit ahead of it, or with
+   cycles after the credit that frees the flit ahead   the free latency, whichever is later
+   final flit waiting with no credit behind 0 to 5     leaves one cycle after the first credit returned
+   flits for other outputs (each buffer entry)
+   ==================================================  ====================================================
+
 Verification
 ============
 

@@ -209,7 +209,7 @@ that the run built, on ``+test=hot_bank`` with every read's extra wait printed: 
 every read's wait equals that without a mutant, and with mutant 15 one read (bank 2 hot, its third read) waits
 one cycle more, 1 against 0. The test's bound is 4 cycles. A wrongly cleared ``final_pending`` makes a final
 k-mer wait for a second credit, and the flood of the test returns credits fast enough that this costs at most
-a cycle, so the test cannot tell. No better test exists yet.
+a cycle, so the test cannot tell. The next section gives the test that was written for them.
 
 The hand-off views of both revisions were built in the same clone from the run's layouts, ``make
 handoff-rev1`` (41 minutes) and ``make handoff-rev2`` (37 minutes), 33 views each, and
@@ -218,3 +218,56 @@ the same layouts (``make routed-pictures-LEVEL``).
 
 Revision 2 was also timed flat from the whole runs of 29c72e1, whose layouts are these, with ``make
 check-flat-timing-rev2``: SS func setup +0.5 ps, FF hold +9.7 ps, shift setup +4,105.5 ps and hold +9.7 ps.
+
+The revision-2 fabric's survivors
+---------------------------------
+
+Each of the five survivors of the release run's draw changes ``final_pending`` of one input of one router,
+for one output or all four, and mutant 17 only for a flit in one buffer entry:
+
+.. table:: Survivors of the revision-2 fabric's draw
+
+   ======  ======================  ==================================================================
+   mutant  place                   change
+   ======  ======================  ==================================================================
+   12      router 2, input 3       ``|behind[o]`` inverted as the select of ``final_taken``
+   15      router 3, input 0       ``written_final[2]`` stuck at 0
+   17      router 2, input 0       the final flag of one entry stuck at 0 in ``oldest_final``
+   28      router 1, input 1       ``final_taken[1]`` inverted at the ``final_pending`` register
+   29      router 0, input 3       ``|behind[o]`` inverted as the select of ``final_taken``
+   ======  ======================  ==================================================================
+
+A wrong bit lasts one cycle in four of them, because ``final_pending`` is taken again from the oldest
+flit in the next cycle that has no grant. A final k-mer then waits one cycle, or an ordinary flit takes
+the last credit once. At the top's ports that is a cycle on one read's result at most, and only when the
+credit count is 1 just then. A scratch copy of the engine bench, with a second short read whose final k-mer
+meets the first one's at the same stage-one output, was run on the release run's mutated fabric: with 12,
+17, 28 and 29 no read's wait changed, and with 15 one read's by one cycle. That bench printed from inside
+``dut`` and was not kept.
+
+The fabric's own ports show these cases exactly, so the partition bench of revision 2 now has directed
+last-credit cases (``+last_credit``, in ``eco/rev2-bench.patch``; the specification lists them under
+Revision 2). They run from reset on each of the 64 pairs of stage-one input and output, with the credit
+returns and the lanes driven cycle by cycle, and every flit's departure must come at the cycle that the
+first case's latencies give. On the mutated fabric of the release run's draw, built with sign-off's own
+commands for the partition bench, the cases failed as follows and passed with no mutant on:
+
+.. table:: First failure of each survivor under ``+last_credit``
+
+   ======  ==============================================================================  ===============
+   mutant  case                                                                            result
+   ======  ==============================================================================  ===============
+   12      router 2 input 3 output 0, final flit behind an ordinary one                    one cycle late
+   15      router 3 input 0 output 2, final flit at the last credit                        one cycle late
+   17      router 2 input 0 output 0, final flit waiting behind 5 flits for other outputs  never
+   28      router 1 input 1 output 1, an ordinary flit took the last credit                assertion fails
+   29      router 0 input 3 output 1, final flit behind an ordinary one                    one cycle late
+   ======  ==============================================================================  ===============
+
+The run ``signoff run signoff/kse_fabric-rev2.toml --only bench,coverage,mutants`` at e800622 (in the
+release run's clone, revision-2 sources rebuilt) then caught all 30 of the draw and all 20 control mutants,
+four of them first by the new cases, with 100% of lines and branches covered. Sign-off notes that the main
+bench alone catches 83.3% of the draw, which is what a release counts, so the revision-2 fabric still fails
+mutants at the release bars: the engine bench cannot drive the fabric's ports, and an extra bench does not
+count there.
+

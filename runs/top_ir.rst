@@ -199,8 +199,10 @@ through each partition's centre, and its worst node is that row in ``u_bank1``.
 
 The row was tried again with sign-off 1.6d on the same layout (the clean clone's top of 21bd5ca, in a run
 ``signoff run signoff/kse_top.toml --only ir`` of its own): it reads 1.8389% on VDD and 1.8894% on VSS,
-12.9 and 13.2 mV at ``u_bank1`` (294.234, 187.38), the same as before. The ``tool:`` rows
-``kse_top:ir`` and ``ir_sum`` therefore stay in ``signoff/pending``.
+12.9 and 13.2 mV at ``u_bank1`` (294.234, 187.38), the same as before. It was tried once more, still with
+1.6d, on the release run's top (the clone of ff8d01a, ``--only ir`` in a folder of its own), with the same
+1.8389% and 1.8894%. The ``tool:`` rows ``kse_top*:ir`` and ``ir_sum`` therefore stay in
+``signoff/pending``.
 
 What was not run
 ----------------
