@@ -271,3 +271,31 @@ bench alone catches 83.3% of the draw, which is what a release counts, so the re
 mutants at the release bars: the engine bench cannot drive the fabric's ports, and an extra bench does not
 count there.
 
+The clean run of e800622
+------------------------
+
+With the new cases in, ``make signoff`` (plain, without ``--release``) ran on a fresh clone of e800622 beside
+the locked files, with an empty build folder and an empty home, from 06:21 to 09:02 UTC (2 h 41 min). Every
+layout came out equal to the release run's, netlist for netlist (``layout/final.v`` of each level's run,
+revision 2 included), and so did every routed figure.
+
+.. table:: Verdicts of the clean run of e800622
+
+   ===================  =============  ==========  ==========  ================  ==========================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     open
+   ===================  =============  ==========  ==========  ================  ==========================
+   ``kse_bank``         SIGNOFF PASS   +28.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +26.7       +8.9        0.30%
+   ``kse_top``          SIGNOFF OPEN   +0.8        +13.8       1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +4.9        +9.7        0.30%
+   ``kse_top-rev2``     SIGNOFF OPEN   +0.8        +13.4       1.89%             ir (``tool:`` row)
+   ===================  =============  ==========  ==========  ================  ==========================
+
+The revision-2 fabric's mutants check caught 30 of 30 and 20 of 20, and its levels check let the
+revision-2 top pass levels. Record and lock passed at every level. The project's own checks passed as in the
+release run: latency 12 cycles, four-state reset, scan shift through 5, 8 and 38 chains, flat timing SS func
+setup +0.5 ps and FF hold +9.1 ps, the top grid's IR drop 0.814% and 0.770% with sums of 1.134% and 1.076%,
+outlines, utilization 51.6% and 49.4%, keep-out, partition orientation, channels 3.78 to 11.88 um, and SLVT
+0%. The only item open is the top's ir under its ``tool:`` rows. No run with ``--release`` was made at this
+commit, since the release bars would still count the revision-2 fabric's main bench alone (25 of 30).
+

@@ -21,6 +21,8 @@ ff8d01a with an empty build folder (run record `runs/signoff_run.rst`, section T
 row names another run. It built every level of both revisions, ran one whole sign-off of each level with the
 release bars, under which an open item fails and every figure must lie within 2% of `runs/signoff.csv`, and
 the project's own checks. Where revision 2 differs, its figure follows the revision-1 figure after a slash.
+A later plain `make signoff` on a clean clone of e800622 rebuilt every layout equal to these, netlist for
+netlist, and gave the same figures (`runs/signoff_run.rst`, section The clean run of e800622).
 
 | target | specification | measured (revision 1 / revision 2) | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ the project's own checks. Where revision 2 differs, its figure follows the revis
 | ECO rule (revision 2) | at most 200 existing cells moved a level | fabric 70 moved, 501 added; top 1 moved, 2 added, 1 resized | sign-off's goals |
 | scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops | `make check-scan-LEVEL` |
 | four-state reset | no unknown control output | 17 control ports known; every branch of the reset tree 0 before the first clock edge | `make check-reset-x` |
-| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19; fabric 30 and 20 / 25 and 20 at the release bars, where only the main bench counts (26 and 20 with the partition bench in a plain run); top 29 and 20 (one more proved equivalent) / 27 and 19 (one more proved equivalent) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19; fabric 30 and 20 / 25 and 20 at the release bars, where only the main bench counts (30 and 20 with the partition bench and its directed last-credit cases, plain run of e800622); top 29 and 20 (one more proved equivalent) / 27 and 19 (one more proved equivalent) | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
 | DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on 242 of 1,209 windows); LVS by tracing metal and vias to the cells' pins | sign-off |
 
@@ -69,6 +71,11 @@ electrical and record among them; the table names every check that failed. The l
 netlist for netlist, those of the earlier clean run at 052ccb2 with the top's ECO of 21bd5ca, and the
 revision-2 layouts those of 29c72e1.
 
+The latest clean run is a plain `make signoff` of e800622 (06:21 to 09:02 UTC, same layouts and figures),
+with the revision-2 fabric's partition bench extended: `kse_bank`, `kse_fabric` and `kse_fabric-rev2` give
+SIGNOFF PASS, and `kse_top` and `kse_top-rev2` SIGNOFF OPEN with only ir open under its `tool:` rows. Every
+own check passed there too.
+
 What fails, and why:
 
 - `kse_top` and `kse_top-rev2`, ir: sign-off reads 1.84% on VDD and 1.89% on VSS against the top's 1%. It
@@ -78,13 +85,15 @@ What fails, and why:
   and `ir_sum` in `signoff/pending`. In a plain run these rows leave the top SIGNOFF OPEN (runs of 21bd5ca
   and 29c72e1); at a release an open item fails. Tried again with signoff 1.6d: the same figures.
 - `kse_fabric-rev2`, mutants: at a release only the main bench counts, and it catches 25 of the 30 mutants
-  drawn (83.3% against 85%); with the fabric's partition bench, as in a plain run, 26 of 30 pass the bar.
-  All five survivors lie in the update of `final_pending` in `kse_router_input.sv` (the second-oldest
-  flit's final flag, the written flit's flag, the grant's mux). With each of them on, `+test=hot_bank` gives
-  the same waits as without, or one cycle more on one read, against its bound of 4: the test's flood does
-  not make a wrongly cleared `final_pending` cost more than a cycle. A better test is open.
+  drawn (83.3% against 85%). All five survivors lie in the update of `final_pending` in
+  `kse_router_input.sv`, each at one input of one router, and a wrong bit costs a read's result at most one
+  cycle at the top's ports, which is all the engine bench sees. Since e800622 the fabric's partition bench
+  drives those cases at the fabric's own ports (`+last_credit`) and catches all five, so the plain run of
+  e800622 passes with 30 of 30 and 20 of 20. That bench is an extra bench, which a release does not count
+  (`runs/signoff_run.rst`, section The revision-2 fabric's survivors).
 - `kse_top-rev2`, levels: it needs the revision-2 fabric's run to say PASS, and that run failed on mutants
-  as above. Every other check of the revision-2 top, ir aside, passes.
+  at the release bars as above. In the plain run of e800622 levels passes. Every other check of the
+  revision-2 top, ir aside, passes.
 
 ## Release 1.0
 
@@ -92,9 +101,11 @@ Release 1.0 is commit ff8d01a. Its clean `make signoff SIGNOFF_FLAGS=--release` 
 targets table and the verdicts above: `kse_bank` and `kse_fabric` pass the release bars, and the other three
 levels fail them for the reasons listed: sign-off's model of the top's IR drop, which the project's own
 check answers, and the main bench's reach into revision 2's `final_pending` logic. No check found a timing,
-layout or function failure in either revision. Commits after ff8d01a change documents, run records, the pictures (made from that run's
-layouts), make's help text and the target `check-flat-timing-rev2`; none changes a design, flow or sign-off
-input. The hand-off views of both revisions were built from that run's layouts (`make handoff-rev1` and
+layout or function failure in either revision. Commits after ff8d01a change documents, run records, the
+pictures (made from that run's layouts), make's help text and the target `check-flat-timing-rev2`, and
+e800622 adds the directed last-credit cases to revision 2's partition bench (`eco/rev2-bench.patch` and one
+run of the extra bench in `signoff/kse_fabric-rev2.toml`). No design, flow or main-bench input changed; the
+bench patch makes make rebuild the revision-2 layouts, and they came out equal. The hand-off views of both revisions were built from that run's layouts (`make handoff-rev1` and
 `make handoff-rev2` in its clone; 33 views each, every SPEF net with its connections).
 
 Closed: the outlines at the specification's utilization with the die-area goals met; the reset crossing;
@@ -106,8 +117,9 @@ within the 200-cell rule, with frozen and equiv passing; the hand-off views of b
 Open:
 
 - The top's IR drop as sign-off models it (above), under its `tool:` rows.
-- The revision-2 fabric's mutants at the release bars (above): a test that makes a wrong `final_pending`
-  show at the ports.
+- The revision-2 fabric's mutants at the release bars (above): the tests that catch the five survivors
+  drive the fabric's own ports, and only the partition bench does that. The main bench of every level is the
+  engine bench, which may not reach inside `dut`.
 - Thin margins: the top's setup is +0.8 ps (`u_intake.unit_first` to `u_intake.unit_window[29]`), flat
   SS setup +0.5 ps, and the port-register window 40.1 ps of 45.5 ps at FF. The revision-1 top's timing ECO
   does not apply the flow's list of cells not to use, and put 6,104 HB delay cells into the top, some as slew
