@@ -37,8 +37,8 @@ bench:
 	$(SIGNOFF) run signoff/kse_top.toml --only design,bench --out build/signoff/bench
 
 # CI
-# Sign-off's design, bench, coverage and mutant checks at every level, the bank's flow through global
-# placement with its equivalence proof, and the early constraint checks of every level. The
+# Sign-off's design, bench, coverage and mutant checks at every level of both revisions, the bank's flow
+# through global placement with its equivalence proof, and the early constraint checks of every level. The
 # levels' checks run side by side, since mutants take about ten minutes a level.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
@@ -46,7 +46,12 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 $(foreach level,$(LEVELS),ci-$(level)):
 	$(SIGNOFF) run signoff/$(@:ci-%=%).toml --only $(CI_CHECKS) --out build/signoff/$@
 
-ci-signoff: $(foreach level,$(LEVELS),ci-$(level))
+# Revision 2's function checks run on the patched sources in build/rev2/src
+.PHONY: ci-kse_fabric-rev2 ci-kse_top-rev2
+ci-kse_fabric-rev2 ci-kse_top-rev2: rev2-sources
+	$(SIGNOFF) run signoff/$(@:ci-%=%).toml --only $(CI_CHECKS) --out build/signoff/$@
+
+ci-signoff: $(foreach level,$(LEVELS) kse_fabric-rev2 kse_top-rev2,ci-$(level))
 
 # Early checks take the bank as ci-flow placed it and the other levels as synthesized, since CI places
 # only the bank. CI builds no partition views either, so the top's paths into its partitions are left out.
@@ -68,7 +73,7 @@ ci-floorplan: ci-flow
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(KSE_EARLY_kse_bank)
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-signoff ci-early
+	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early
 
 # Layout checks of the project's own, on each level's latest layout
 # The timing ECO's layout counts where it ran, else the routed one, else the placed one.

@@ -153,8 +153,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs sign-off's design, bench, coverage and mutant checks of every level, the bank's flow through global
-placement with its equivalence proof and layout checks, and the early constraint checks of every level.
+It runs sign-off's design, bench, coverage and mutant checks of every level of both revisions, the bank's flow
+through global placement with its equivalence proof and layout checks, and the early constraint checks of every
+level.
 
 `make signoff` rebuilds every level of both revisions from a clean checkout: the partitions side by side and
 their views, then the top and its timing ECO while the partitions' whole sign-off runs go on, the top's whole
