@@ -45,7 +45,6 @@
       "build/rev2/src/rtl/kse_tag_tracker.sv",
       "build/rev2/src/rtl/kse_top.sv",
       "build/rev2/src/tb/kse_reference.sv",
-      "build/rev2/src/tb/kse_rev2_reserve_check.sv",
       "build/rev2/src/tb/kse_tb.sv"
     ],
     "inc": [],

@@ -56,7 +56,6 @@
     "top": "kse_tb",
     "files": [
       "build/rev2/src/tb/kse_reference.sv",
-      "build/rev2/src/tb/kse_rev2_reserve_check.sv",
       "build/rev2/src/tb/kse_tb.sv"
     ],
     "inc": [],

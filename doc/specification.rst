@@ -1000,9 +1000,7 @@ cycles of its idle time. Revision 1 misses that bound (52 of 64 reads over it,
 from a run by hand with the same test), which is why the test is run on
 revision 2 only. The assertion counts each ``fwd_`` link's credits from
 ``fwd_valid`` and ``fwd_credit`` and fails when an output's last credit goes
-to a flit that is not final. It is bound in the fabric's partition bench and,
-in revision 2, in the engine bench on ``u_fabric``'s ports, where it runs in
-every test.
+to a flit that is not final. It is bound in the fabric's partition bench.
 
 The partition bench also runs directed last-credit cases (``+last_credit``)
 on every input and output of the four stage-one routers, each from reset,

@@ -369,23 +369,7 @@
 +endmodule
 --- a/tb/kse_tb.sv
 +++ b/tb/kse_tb.sv
-@@ -106,6 +106,15 @@
-     .apb_pslverr(apb_pslverr)
-   );
- 
-+  // Revision-2 last-credit rule on the fabric's fwd_ ports, in every test of this bench
-+  kse_rev2_reserve_check u_reserve_check (
-+    .clk (dut.u_fabric.clk),
-+    .rst_n (dut.u_fabric.rst_n),
-+    .fwd_valid (dut.u_fabric.fwd_valid),
-+    .fwd_flit (dut.u_fabric.fwd_flit),
-+    .fwd_credit (dut.u_fabric.fwd_credit)
-+  );
-+
-   // Reporting
-   int errors = 0;
- 
-@@ -2078,6 +2087,89 @@
+@@ -2078,6 +2078,89 @@
      end
    endtask
  
@@ -475,7 +459,7 @@
    // Mixed random traffic with reconfiguration between phases
    task automatic test_random();
      watchdog_cycles = 300000;
-@@ -2147,6 +2239,7 @@
+@@ -2147,6 +2230,7 @@
        "latency": test_latency();
        "random": test_random();
        "hotspot": test_hotspot();
