@@ -299,3 +299,90 @@ outlines, utilization 51.6% and 49.4%, keep-out, partition orientation, channels
 0%. The only item open is the top's ir under its ``tool:`` rows. No run with ``--release`` was made at this
 commit, since the release bars would still count the revision-2 fabric's main bench alone (25 of 30).
 
+
+The clean run of 5a43cdf
+------------------------
+
+The machine was replaced, so nothing was built when this run began. ``make signoff`` (plain, without
+``--release``) ran on a fresh clone of 5a43cdf beside the locked files, with ``build`` a link to an empty
+folder and an empty home, from 14:55 to 16:33 UTC (1 h 37 min). Since e800622, 5a43cdf adds the revision-2 levels to
+``make ci`` and keeps the sources of both revisions as they were: f3eca61 bound the last-credit assertion into
+the engine bench, and 5a43cdf takes it out again (below).
+
+.. table:: Verdicts of the clean run of 5a43cdf
+
+   ===================  =============  ==========  ==========  ================  ==========================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     open
+   ===================  =============  ==========  ==========  ================  ==========================
+   ``kse_bank``         SIGNOFF PASS   +28.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +26.7       +8.9        0.30%
+   ``kse_top``          SIGNOFF OPEN   +0.8        +13.8       1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +4.9        +9.7        0.30%
+   ``kse_top-rev2``     SIGNOFF OPEN   +0.8        +13.4       1.89%             ir (``tool:`` row)
+   ===================  =============  ==========  ==========  ================  ==========================
+
+Every routed figure equals that of the clean run of e800622 and the release run: the record check found
+every figure within 2% of ``runs/signoff.csv`` at every level, and the figures above, the die areas, the
+utilizations and the powers (bank 86.74 mW, fabric 5.40 mW and 5.44 mW in revision 2, top 361.4 mW) are the
+same to the digits that the reports give. The netlists of the earlier runs were on the replaced machine and
+could not be compared. For the next comparison, the first 16 hex digits of the SHA-256 of each run's
+``layout/final.v`` are: ``kse_bank`` 8434a0d0b62cac24, ``kse_fabric`` 127bacbfbcf77d32, ``kse_top``
+bf1846ede0a83fc5, ``kse_fabric-rev2`` 1574e04e9b06569e, ``kse_top-rev2`` 4fefc518bb06ee8b.
+
+The own checks (``make checks layout-checks`` within the run) all passed: latency 12 cycles, four-state reset
+with 17 control ports, scan shift through 5, 8 and 38 chains, flat timing SS func setup +0.5 ps and FF hold
++9.1 ps (shift +4,105.7 ps setup, +9.1 ps hold), the top grid's IR drop 0.814% on VDD and 0.770% on VSS with
+sums of 1.134% and 1.076%, outlines, utilization 51.6% and 49.4% (47.6% of the whole core), keep-out,
+partition orientation, channels 3.78 to 11.88 um, and SLVT 0%.
+
+The ``tool:`` rows tried again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``ir`` ran again with signoff 1.6d on this machine and gave the same figures::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8389 % (at most 1), 12.9 mV at u_bank1 (294.234, 187.38)
+           fail drop/VSS: 1.8894 % (at most 1), 13.2 mV at u_bank1 (294.426, 187.376)
+
+Its voltage files still hold one node for each partition, at the centre of its box::
+
+   ir/VDD.voltage.csv:u_bank0,VDD,M1,107.9760,247.3200,0.689547
+   ir/VDD.voltage.csv:u_bank1,VDD,M1,294.2340,187.3800,0.687128
+   ir/VDD.voltage.csv:u_bank2,VDD,M1,294.2340,58.8600,0.688005
+   ir/VDD.voltage.csv:u_bank3,VDD,M1,107.9760,58.8600,0.688537
+   ir/VDD.voltage.csv:u_fabric,VDD,M1,107.5680,153.2040,0.699482
+
+So the cause that ``runs/top_ir.rst`` shows still holds, and both ``tool:`` rows stay. ``make check-ir-sum``,
+run in the same clone after the top's run, adds sign-off's figure to the bank's and fails as before::
+
+   FAIL IR drop sum VDD: kse_top 1.839 % + kse_bank 0.321 % = 2.159 % (at most 2.0 %)
+   FAIL IR drop sum VSS: kse_top 1.889 % + kse_bank 0.307 % = 2.196 % (at most 2.0 %)
+
+The views, one session a corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded in one session, write_timing_model gives the fast view the slow clock-to-output.
+``flow/scripts/write_views.tcl`` and ``flow/scripts/handoff_views.tcl`` read only the Liberty files of the
+corner they write, one process a corner, as the make rules call them. In this run's bank views the first
+clock-to-output table of ``rev_data`` starts at 398.16 ps in ``kse_bank_slow.lib`` and at 212.86 ps in
+``kse_bank_fast.lib``.
+
+The last-credit assertion in the engine bench, withdrawn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+f3eca61 bound the revision-2 last-credit assertion (``kse_rev2_reserve_check``) into the engine bench, on
+``dut.u_fabric``'s ``fwd_`` ports, so that the main bench would see the five survivors of the revision-2
+fabric's draw. ``signoff run signoff/kse_fabric-rev2.toml --only mutants`` in the working build then caught
+mutant 28 in ``+test=reuse`` (an ordinary flit took the last credit), 26 of 30 by the main bench alone. The
+other four still needed the partition bench. ``make ci`` on a clean clone of 01caf49, which runs the revision-2
+levels, then failed both of them::
+
+   FAIL  design       13 of 14 items passed
+           fail bench/inside: 5 places where the bench reaches inside the design: build/rev2/src/tb/kse_tb.sv:111 dut.u_fabric, ...
+   error run: the bench does not build: %Error: build/rev2/src/tb/kse_tb.sv:111:15: Can't find definition of 'u_fabric' in dotted scope/variable: 'dut.u_fabric'
+
+A bench may not reach inside ``dut`` (``signoff help function``, design), and the top's mutant build is
+flattened, so it has no ``u_fabric``. 5a43cdf takes the assertion out of the engine bench again. The
+revision-2 fabric's main bench therefore still catches 25 of 30 at the release bars. At the top's ports the
+five survivors show at most as one read's result one cycle later (section The revision-2 fabric's survivors),
+and no engine test bounds a read's time that closely.

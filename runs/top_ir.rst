@@ -201,8 +201,9 @@ The row was tried again with sign-off 1.6d on the same layout (the clean clone's
 ``signoff run signoff/kse_top.toml --only ir`` of its own): it reads 1.8389% on VDD and 1.8894% on VSS,
 12.9 and 13.2 mV at ``u_bank1`` (294.234, 187.38), the same as before. It was tried once more, still with
 1.6d, on the release run's top (the clone of ff8d01a, ``--only ir`` in a folder of its own), with the same
-1.8389% and 1.8894%. The ``tool:`` rows ``kse_top*:ir`` and ``ir_sum`` therefore stay in
-``signoff/pending``.
+1.8389% and 1.8894%. On a new machine, the clean run of 5a43cdf gave the same figures again, with one node a
+partition at its centre in the voltage files (``runs/signoff_run.rst``, section The clean run of 5a43cdf).
+The ``tool:`` rows ``kse_top*:ir`` and ``ir_sum`` therefore stay in ``signoff/pending``.
 
 What was not run
 ----------------

@@ -71,10 +71,11 @@ electrical and record among them; the table names every check that failed. The l
 netlist for netlist, those of the earlier clean run at 052ccb2 with the top's ECO of 21bd5ca, and the
 revision-2 layouts those of 29c72e1.
 
-The latest clean run is a plain `make signoff` of e800622 (06:21 to 09:02 UTC, same layouts and figures),
-with the revision-2 fabric's partition bench extended: `kse_bank`, `kse_fabric` and `kse_fabric-rev2` give
-SIGNOFF PASS, and `kse_top` and `kse_top-rev2` SIGNOFF OPEN with only ir open under its `tool:` rows. Every
-own check passed there too.
+The latest clean run is a plain `make signoff` of 5a43cdf on a new machine (14:55 to 16:33 UTC on 2026-12-22,
+run record `runs/signoff_run.rst`, section The clean run of 5a43cdf). It rebuilt every level from an empty
+build folder and gave the same figures as the release run: `kse_bank`, `kse_fabric` and `kse_fabric-rev2`
+give SIGNOFF PASS, and `kse_top` and `kse_top-rev2` SIGNOFF OPEN with only ir open under its `tool:` rows.
+Every own check passed there too. The plain run of e800622 before it gave the same verdicts.
 
 What fails, and why:
 
@@ -82,15 +83,18 @@ What fails, and why:
   puts each partition's whole power on one row of nodes through the partition's centre (`runs/top_ir.rst`).
   The project's own analysis of the top's grid, with each partition's current where the partition draws it,
   gives 0.81% and 0.77% (`make check-top-grid-ir`), and that stands in under the `tool:` rows `kse_top*:ir`
-  and `ir_sum` in `signoff/pending`. In a plain run these rows leave the top SIGNOFF OPEN (runs of 21bd5ca
-  and 29c72e1); at a release an open item fails. Tried again with signoff 1.6d: the same figures.
+  and `ir_sum` in `signoff/pending`. In a plain run these rows leave the top SIGNOFF OPEN (runs of 21bd5ca,
+  29c72e1, e800622 and 5a43cdf); at a release an open item fails. Tried again with signoff 1.6d, last in the
+  clean run of 5a43cdf: the same figures, and still one node a partition at its centre.
 - `kse_fabric-rev2`, mutants: at a release only the main bench counts, and it catches 25 of the 30 mutants
   drawn (83.3% against 85%). All five survivors lie in the update of `final_pending` in
   `kse_router_input.sv`, each at one input of one router, and a wrong bit costs a read's result at most one
   cycle at the top's ports, which is all the engine bench sees. Since e800622 the fabric's partition bench
-  drives those cases at the fabric's own ports (`+last_credit`) and catches all five, so the plain run of
-  e800622 passes with 30 of 30 and 20 of 20. That bench is an extra bench, which a release does not count
-  (`runs/signoff_run.rst`, section The revision-2 fabric's survivors).
+  drives those cases at the fabric's own ports (`+last_credit`) and catches all five, so the plain runs of
+  e800622 and 5a43cdf pass with 30 of 30 and 20 of 20. That bench is an extra bench, which a release does not
+  count (`runs/signoff_run.rst`, section The revision-2 fabric's survivors). Binding the last-credit
+  assertion into the engine bench caught one more (26 of 30), but a bench may not reach inside `dut`, and
+  sign-off's design check fails it, so it was taken out again (section The clean run of 5a43cdf).
 - `kse_top-rev2`, levels: it needs the revision-2 fabric's run to say PASS, and that run failed on mutants
   at the release bars as above. In the plain run of e800622 levels passes. Every other check of the
   revision-2 top, ir aside, passes.
@@ -104,7 +108,8 @@ check answers, and the main bench's reach into revision 2's `final_pending` logi
 layout or function failure in either revision. Commits after ff8d01a change documents, run records, the
 pictures (made from that run's layouts), make's help text and the target `check-flat-timing-rev2`, and
 e800622 adds the directed last-credit cases to revision 2's partition bench (`eco/rev2-bench.patch` and one
-run of the extra bench in `signoff/kse_fabric-rev2.toml`). No design, flow or main-bench input changed; the
+run of the extra bench in `signoff/kse_fabric-rev2.toml`), and 01caf49 adds the revision-2 levels to `make
+ci`. No design, flow or main-bench input changed (f3eca61 changed the main bench and 5a43cdf restored it); the
 bench patch makes make rebuild the revision-2 layouts, and they came out equal. The hand-off views of both revisions were built from that run's layouts (`make handoff-rev1` and
 `make handoff-rev2` in its clone; 33 views each, every SPEF net with its connections).
 
