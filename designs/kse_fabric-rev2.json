@@ -62,7 +62,7 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=hotspot",
-      "+test=hot_bank"
+      "+test=hot_bank+drain_timing"
     ],
     "instance": "dut.u_fabric",
     "timescale": "1ns/1ps"

@@ -73,7 +73,7 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=hotspot",
-      "+test=hot_bank"
+      "+test=hot_bank+drain_timing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1002,6 +1002,11 @@ revision 2 only. The assertion counts each ``fwd_`` link's credits from
 ``fwd_valid`` and ``fwd_credit`` and fails when an output's last credit goes
 to a flit that is not final. It is bound in the fabric's partition bench.
 
+A bench has twelve runs at most, so revision 2's engine bench runs
+``+test=hot_bank+drain_timing``: the two tests one after the other in one run,
+each from its own power-on reset and with its own watchdog, and the run fails
+if a result is left over between them. Revision 1 runs ``drain_timing`` alone.
+
 The partition bench also runs directed last-credit cases (``+last_credit``)
 on every input and output of the four stage-one routers, each from reset,
 with a second input of the same router setting the output's credit count. The
@@ -1151,5 +1156,6 @@ state as rules of the design.
    credits, so it never overflows.
 
 The self-checking testbench runs are listed in the design review document
-with the findings they cover. No placed or routed figure exists yet, and
-every area above is a first estimate.
+with the findings they cover. The placed and routed figures are in the run
+records and the README; an area in the sections above is the plan's estimate
+unless the section names the run that measured it.

@@ -369,7 +369,27 @@
 +endmodule
 --- a/tb/kse_tb.sv
 +++ b/tb/kse_tb.sv
-@@ -2078,6 +2078,89 @@
+@@ -137,6 +137,8 @@
+ 
+   longint cycle = 0;
+   longint watchdog_cycles = 400000;
++  // Cycle at which the running test began; each test's watchdog counts from there
++  longint test_start = 0;
+ 
+   read_item send_queue[$];
+   read_item pending[$];
+@@ -273,8 +275,8 @@
+   // Results are taken before beats, so a tag freed at this edge is counted before a new read takes one
+   always @(posedge clk) begin
+     cycle <= cycle + 1;
+-    if (cycle >= watchdog_cycles) begin
+-      fail($sformatf("watchdog: %0d core cycles, %0d reads in flight", cycle, pending.size()));
++    if (cycle - test_start >= watchdog_cycles) begin
++      fail($sformatf("watchdog: %0d core cycles, %0d reads in flight", cycle - test_start, pending.size()));
+       finish_run();
+     end
+ 
+@@ -2078,6 +2080,89 @@
      end
    endtask
  
@@ -459,11 +479,62 @@
    // Mixed random traffic with reconfiguration between phases
    task automatic test_random();
      watchdog_cycles = 300000;
-@@ -2147,6 +2230,7 @@
+@@ -2126,16 +2211,9 @@
+     wait_results();
+   endtask
+ 
+-  // Run
+-  initial begin
+-    $timeformat(-9, 3, " ns", 12);
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    rng = new(longint'(seed));
+-    traffic = new(longint'(seed) + 1000);
+-    model = new();
+-
+-    case (test_name)
++  // One test by name
++  task automatic run_test(string name);
++    case (name)
+       "workload": test_workload();
+       "lengths": test_lengths();
+       "hazards": test_hazards();
+@@ -2147,9 +2225,37 @@
        "latency": test_latency();
        "random": test_random();
        "hotspot": test_hotspot();
 +      "hot_bank": test_hot_bank();
        "drain_timing": test_drain_timing();
-       default: fail($sformatf("unknown test %s", test_name));
+-      default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // Run
++  initial begin
++    $timeformat(-9, 3, " ns", 12);
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    rng = new(longint'(seed));
++    traffic = new(longint'(seed) + 1000);
++    model = new();
++
++    // A run may name several tests joined by '+', which run one after another, each from its own reset
++    for (int first = 0, last = 0; first <= test_name.len(); first = last + 2) begin
++      string name;
++      last = first;
++      while (last < test_name.len() && test_name[last] != "+")
++        last++;
++      last--;
++      name = test_name.substr(first, last);
++      if (first > 0) begin
++        wait_cycles(20);
++        if (pending.size() != 0 || m_axis_tvalid === 1'b1)
++          fail($sformatf("result beats left over before test %s", name));
++        test_start = cycle;
++      end
++      run_test(name);
++    end
+ 
+     wait_cycles(20);
+     if (pending.size() != 0 || m_axis_tvalid === 1'b1)

@@ -131,7 +131,6 @@ Open:
   buffers on long wires (`runs/signoff_run.rst`); that layout is left as it was built. The revision-2 fabric's
   timing round, at a hold margin of 0, padded 356 narrow hold endpoints with 104 buffers, one of which cost
   the top 34 ps on a port path that the top's own round then mended.
-- `+test=drain_timing` is not among revision 2's runs, which are at the limit of twelve with `+test=hot_bank`.
 
 ## Revision 2
 
