@@ -520,6 +520,56 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - clean run of make signoff, whole sign-off (SIGNOFF PASS)
+     - aacbe60
+     - kse_bank
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +10.8
+     - \-
+     - 0
+     - \-
+   * - clean run of make signoff, whole sign-off (SIGNOFF PASS)
+     - aacbe60
+     - kse_fabric
+     - GDS, sign-off
+     - +26.7
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - \-
+   * - clean run of make signoff, whole sign-off (SIGNOFF OPEN: ir)
+     - aacbe60
+     - kse_top
+     - GDS, sign-off
+     - +0.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
+   * - clean run of make signoff, whole sign-off (SIGNOFF PASS)
+     - aacbe60
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +4.9
+     - 0
+     - +9.7
+     - \-
+     - 0
+     - \-
+   * - clean run of make signoff, whole sign-off (SIGNOFF OPEN: ir)
+     - aacbe60
+     - kse_top-rev2
+     - GDS, sign-off
+     - +0.8
+     - 0
+     - +13.4
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

@@ -386,3 +386,44 @@ flattened, so it has no ``u_fabric``. 5a43cdf takes the assertion out of the eng
 revision-2 fabric's main bench therefore still catches 25 of 30 at the release bars. At the top's ports the
 five survivors show at most as one read's result one cycle later (section The revision-2 fabric's survivors),
 and no engine test bounds a read's time that closely.
+
+The hand-off views were built again in the same clone after the run, ``make handoff`` from 16:44 to 17:34
+UTC, from the run's layouts. ``scripts/check_handoff.py`` found all 11 views of each level of both revisions
+and no SPEF net with an empty connection list (``kse_bank`` 25,104 nets, ``kse_fabric`` 35,091 and 35,454 in
+revision 2, ``kse_top`` 26,835 and 26,837). The first clock-to-output table of the bank's hand-off Liberty
+starts at 387.34 ps at SS and 197.63 ps at FF.
+
+The clean run of aacbe60
+------------------------
+
+aacbe60 gives revision 2's engine bench ``+test=drain_timing`` after ``+test=hot_bank`` in one run, so the
+revision-2 sources changed and the revision-2 layouts were rebuilt. ``make signoff`` (plain) ran on a fresh
+clone of aacbe60 beside the locked files, with an empty build folder and an empty home, from 16:55 to 18:39
+UTC (1 h 44 min, with local CI and the hand-off build above running beside it for part of the time).
+
+.. table:: Verdicts of the clean run of aacbe60
+
+   ===================  =============  ==========  ==========  ================  ==========================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     open
+   ===================  =============  ==========  ==========  ================  ==========================
+   ``kse_bank``         SIGNOFF PASS   +28.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +26.7       +8.9        0.30%
+   ``kse_top``          SIGNOFF OPEN   +0.8        +13.8       1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +4.9        +9.7        0.30%
+   ``kse_top-rev2``     SIGNOFF OPEN   +0.8        +13.4       1.89%             ir (``tool:`` row)
+   ===================  =============  ==========  ==========  ================  ==========================
+
+Every level's ``layout/final.v`` has the same SHA-256 as in the clean run of 5a43cdf, revision 2 included,
+so the rebuilt revision-2 layouts are the same, and every own check gave the same figures. The revision-2
+top's gatesim passed all 24 items with the joined run, and its mutants check now reads::
+
+   PASS  mutants      2 of 2 items passed
+           pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+against 19 of 20 in control before; the survivor that ``drain_timing`` now catches held ``drain_issue`` of
+``kse_subbank_drain.sv`` at 0. The three survivors of the whole draw are the bank's ``cfg_done`` clear test
+(proved equivalent for revision 1 in ``tests/cases/mutants``), ``unit_final`` stuck at 1 in lane 10's
+``active_final``, and ``written_final[2]`` stuck at 0 at input 1 of fabric router 1, one of the
+``final_pending`` mutants that shift one read by at most a cycle. The revision-2 fabric's main bench still
+catches 25 of 30 (83.3%), which a release counts alone.

@@ -46,7 +46,7 @@ netlist, and gave the same figures (`runs/signoff_run.rst`, section The clean ru
 | ECO rule (revision 2) | at most 200 existing cells moved a level | fabric 70 moved, 501 added; top 1 moved, 2 added, 1 resized | sign-off's goals |
 | scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops | `make check-scan-LEVEL` |
 | four-state reset | no unknown control output | 17 control ports known; every branch of the reset tree 0 before the first clock edge | `make check-reset-x` |
-| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19; fabric 30 and 20 / 25 and 20 at the release bars, where only the main bench counts (30 and 20 with the partition bench and its directed last-credit cases, plain run of e800622); top 29 and 20 (one more proved equivalent) / 27 and 19 (one more proved equivalent) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19; fabric 30 and 20 / 25 and 20 at the release bars, where only the main bench counts (30 and 20 with the partition bench and its directed last-credit cases, plain run of e800622); top 29 and 20 (one more proved equivalent) / 27 and 19 (one more proved equivalent), 27 and 20 with `drain_timing` in revision 2's runs (clean run of aacbe60) | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
 | DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on 242 of 1,209 windows); LVS by tracing metal and vias to the cells' pins | sign-off |
 
@@ -71,11 +71,13 @@ electrical and record among them; the table names every check that failed. The l
 netlist for netlist, those of the earlier clean run at 052ccb2 with the top's ECO of 21bd5ca, and the
 revision-2 layouts those of 29c72e1.
 
-The latest clean run is a plain `make signoff` of 5a43cdf on a new machine (14:55 to 16:33 UTC on 2026-12-22,
-run record `runs/signoff_run.rst`, section The clean run of 5a43cdf). It rebuilt every level from an empty
-build folder and gave the same figures as the release run: `kse_bank`, `kse_fabric` and `kse_fabric-rev2`
-give SIGNOFF PASS, and `kse_top` and `kse_top-rev2` SIGNOFF OPEN with only ir open under its `tool:` rows.
-Every own check passed there too. The plain run of e800622 before it gave the same verdicts.
+The latest clean run is a plain `make signoff` of aacbe60 (16:55 to 18:39 UTC on 2026-12-22, run record
+`runs/signoff_run.rst`, section The clean run of aacbe60). It rebuilt every level from an empty build folder
+and gave the same figures as the release run: `kse_bank`, `kse_fabric` and `kse_fabric-rev2` give SIGNOFF
+PASS, and `kse_top` and `kse_top-rev2` SIGNOFF OPEN with only ir open under its `tool:` rows. Every own check
+passed there too. The plain runs of e800622 and, on a new machine, 5a43cdf gave the same verdicts, and the
+layouts of 5a43cdf and aacbe60 have the same netlists. In the clone of 5a43cdf, `make handoff` built every view
+of both revisions again (section The clean run of 5a43cdf).
 
 What fails, and why:
 
@@ -84,15 +86,16 @@ What fails, and why:
   The project's own analysis of the top's grid, with each partition's current where the partition draws it,
   gives 0.81% and 0.77% (`make check-top-grid-ir`), and that stands in under the `tool:` rows `kse_top*:ir`
   and `ir_sum` in `signoff/pending`. In a plain run these rows leave the top SIGNOFF OPEN (runs of 21bd5ca,
-  29c72e1, e800622 and 5a43cdf); at a release an open item fails. Tried again with signoff 1.6d, last in the
-  clean run of 5a43cdf: the same figures, and still one node a partition at its centre.
+  29c72e1, e800622, 5a43cdf and aacbe60); at a release an open item fails. Tried again with signoff 1.6d,
+  last in the clean runs of 5a43cdf and aacbe60: the same figures, and still one node a partition at its
+  centre.
 - `kse_fabric-rev2`, mutants: at a release only the main bench counts, and it catches 25 of the 30 mutants
   drawn (83.3% against 85%). All five survivors lie in the update of `final_pending` in
   `kse_router_input.sv`, each at one input of one router, and a wrong bit costs a read's result at most one
   cycle at the top's ports, which is all the engine bench sees. Since e800622 the fabric's partition bench
   drives those cases at the fabric's own ports (`+last_credit`) and catches all five, so the plain runs of
-  e800622 and 5a43cdf pass with 30 of 30 and 20 of 20. That bench is an extra bench, which a release does not
-  count (`runs/signoff_run.rst`, section The revision-2 fabric's survivors). Binding the last-credit
+  e800622, 5a43cdf and aacbe60 pass with 30 of 30 and 20 of 20. That bench is an extra bench, which a
+  release does not count (`runs/signoff_run.rst`, section The revision-2 fabric's survivors). Binding the last-credit
   assertion into the engine bench caught one more (26 of 30), but a bench may not reach inside `dut`, and
   sign-off's design check fails it, so it was taken out again (section The clean run of 5a43cdf).
 - `kse_top-rev2`, levels: it needs the revision-2 fabric's run to say PASS, and that run failed on mutants
@@ -109,8 +112,9 @@ layout or function failure in either revision. Commits after ff8d01a change docu
 pictures (made from that run's layouts), make's help text and the target `check-flat-timing-rev2`, and
 e800622 adds the directed last-credit cases to revision 2's partition bench (`eco/rev2-bench.patch` and one
 run of the extra bench in `signoff/kse_fabric-rev2.toml`), and 01caf49 adds the revision-2 levels to `make
-ci`. No design, flow or main-bench input changed (f3eca61 changed the main bench and 5a43cdf restored it); the
-bench patch makes make rebuild the revision-2 layouts, and they came out equal. The hand-off views of both revisions were built from that run's layouts (`make handoff-rev1` and
+ci`. No design, flow or main-bench input of revision 1 changed (f3eca61 changed revision 2's main bench and
+5a43cdf restored it), and aacbe60 adds `drain_timing` to revision 2's engine bench. Each bench patch makes
+make rebuild the revision-2 layouts, and they came out equal. The hand-off views of both revisions were built from that run's layouts (`make handoff-rev1` and
 `make handoff-rev2` in its clone; 33 views each, every SPEF net with its connections).
 
 Closed: the outlines at the specification's utilization with the die-area goals met; the reset crossing;
