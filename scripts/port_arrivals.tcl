@@ -8,7 +8,7 @@ proc ::port_arrivals::arrival {clock pin {scene ""}} {
   if {$scene ne ""} {
     lappend command -scene $scene
   }
-  # openroad runs the script outside the caller's frame, so it gets the words, not variables.
+  # The timer runs the command outside the caller's frame, so it gets the words, not variables.
   with_output_to_variable text [concat $command [list $pin]]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
     return ""
@@ -199,7 +199,8 @@ proc ::port_arrivals::report {clock file {header {}}} {
 }
 
 # Report
-# Run on its own in laypnr (the flow's odb) or openroad (a DEF, or an odb that openroad wrote):
+# Run on its own in the layout tool (the flow's odb), or in the tool that draws the pictures (a DEF, or an odb
+# that it wrote):
 #   KSE_DB, or KSE_DEF with KSE_LEFS; KSE_LIBS, the corner's Liberty with the partitions' views;
 #   KSE_SPEF, else wires from the placement after KSE_WIRE_RC; KSE_SDC; KSE_CLOCK (clk); KSE_ARRIVAL_REPORT.
 if {[info exists ::env(KSE_ARRIVAL_REPORT)]} {

@@ -143,8 +143,8 @@ four stage-one routers in `kse_fabric`, because the bank's stage-two router coun
 last credit to keep (specification, section Revision 2). `kse_bank` is therefore the same master in both
 revisions. The change is two patches in `eco/` on the frozen RTL and bench, and `make eco-rev2-kse_fabric`
 brings it into the routed fabric: resynthesis, the changed cones copied into the database, new cells placed
-with the others locked, incremental routing, fill, GDS and views. eqcheck proves the patched layout equal to
-the patched RTL. The patch adds 501 cells (229 of logic, 272 timing buffers), removes 138 and moves 70
+with the others locked, incremental routing, fill, GDS and views. The equivalence checker proves the patched
+layout equal to the patched RTL. The patch adds 501 cells (229 of logic, 272 timing buffers), removes 138 and moves 70
 existing cells of at most 200.
 
 The revision-2 fabric's views made one path of the revision-1 top miss setup by 12.5 ps (`u_bank1/rev_data[45]`
