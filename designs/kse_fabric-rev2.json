@@ -25,46 +25,19 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "kse_tb",
+    "top": "kse_fabric_tb",
     "files": [
-      "build/rev2/src/rtl/kse_apb.sv",
-      "build/rev2/src/rtl/kse_bank.sv",
-      "build/rev2/src/rtl/kse_bank_join.sv",
-      "build/rev2/src/rtl/kse_bucket_ram.sv",
-      "build/rev2/src/rtl/kse_config.sv",
-      "build/rev2/src/rtl/kse_counter_ram.sv",
-      "build/rev2/src/rtl/kse_intake.sv",
-      "build/rev2/src/rtl/kse_lane.sv",
-      "build/rev2/src/rtl/kse_reset_sync.sv",
-      "build/rev2/src/rtl/kse_result.sv",
-      "build/rev2/src/rtl/kse_subbank.sv",
-      "build/rev2/src/rtl/kse_subbank_counter.sv",
-      "build/rev2/src/rtl/kse_subbank_drain.sv",
-      "build/rev2/src/rtl/kse_subbank_lookup.sv",
-      "build/rev2/src/rtl/kse_sync.sv",
-      "build/rev2/src/rtl/kse_tag_tracker.sv",
-      "build/rev2/src/rtl/kse_top.sv",
       "build/rev2/src/tb/kse_reference.sv",
-      "build/rev2/src/tb/kse_tb.sv"
+      "build/rev2/src/tb/kse_rev2_reserve_check.sv",
+      "build/rev2/src/tb/kse_fabric_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=lengths",
-      "+test=hazards",
-      "+test=reuse",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=config",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=hotspot",
-      "+test=hot_bank+drain_timing"
+      "+seed=1",
+      "+last_credit"
     ],
-    "instance": "dut.u_fabric",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

@@ -25,46 +25,17 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "kse_tb",
+    "top": "kse_fabric_tb",
     "files": [
-      "rtl/kse_apb.sv",
-      "rtl/kse_bank.sv",
-      "rtl/kse_bank_join.sv",
-      "rtl/kse_bucket_ram.sv",
-      "rtl/kse_config.sv",
-      "rtl/kse_counter_ram.sv",
-      "rtl/kse_intake.sv",
-      "rtl/kse_lane.sv",
-      "rtl/kse_reset_sync.sv",
-      "rtl/kse_result.sv",
-      "rtl/kse_subbank.sv",
-      "rtl/kse_subbank_counter.sv",
-      "rtl/kse_subbank_drain.sv",
-      "rtl/kse_subbank_lookup.sv",
-      "rtl/kse_sync.sv",
-      "rtl/kse_tag_tracker.sv",
-      "rtl/kse_top.sv",
       "tb/kse_reference.sv",
-      "tb/kse_tb.sv"
+      "tb/kse_fabric_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=lengths",
-      "+test=hazards",
-      "+test=reuse",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=config",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=hotspot",
-      "+test=drain_timing"
+      "+seed=1"
     ],
-    "instance": "dut.u_fabric",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

@@ -1038,6 +1038,33 @@ of every read from the tables, P1, P2 and the bases, and a cycle part, which
 gives the throughput table under Throughput. Two small Murphi models check the
 protocol and the counter pipeline, and ``make model`` runs them outside CI.
 
+Benches of each level
+---------------------
+
+Sign-off judges each level by its main bench; an extra bench counts in a
+plain run but not at a release. The engine bench (``tb/kse_tb.sv``) is the
+main bench of ``kse_top`` and of ``kse_bank``, which it tests where the bank
+stands in the engine. From release 1.1 the main bench of ``kse_fabric``, in
+both revisions, is the fabric's partition bench (``tb/kse_fabric_tb.sv``):
+random traffic from seed 1 and, in revision 2, the directed last-credit cases
+of section Revision 2.
+
+The reason is the revision-2 change, which is a contract at the fabric's own
+``fwd_`` ports: the last credit of each stage-one output is kept for a read's
+final k-mer. The engine bench sees these ports only through the banks, where a
+final k-mer held back by one cycle changes no result and at most one cycle of
+a read's latency. Five of the thirty mutants that sign-off draws in the
+revision-2 fabric, all in the update of ``final_pending``, do only that, so
+the engine bench caught 25 of 30 where a release needs 26. The partition bench
+drives the fabric's ports directly and checks the last-credit rule on every
+``fwd_`` link. Revision 1 has the same bench, without the last-credit cases,
+so that both revisions of the partition are judged alike. The engine bench
+still runs the fabric as part of ``kse_top``, where its checks are unchanged.
+
+The fabric's power is that of the partition bench's ``seed=1`` run, over the
+whole run (``[power]`` of both fabric configurations); until release 1.1 it was
+that of the engine bench's workload run. The run records give both figures.
+
 The read-protocol model follows reads from the stream through the lanes, the
 fabric input buffers with their credits, the sub-bank counters, completions,
 in-order drains, the joins and the result port, with one rule per message

@@ -9,22 +9,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
-# Models of the bank macros, which the top-level bench instantiates around the fabric
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/rev2/src/rtl/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/rev2/src/rtl/macros/fakeregfile_128x64.v"]
-
-# Partition bench of the fabric, with the last-credit check on its fwd_ ports, in random traffic and in the
-# directed last-credit cases of every stage-one input and output
-[[extra_bench]]
-top = "kse_fabric_tb"
-files = ["build/rev2/src/tb/kse_reference.sv", "build/rev2/src/tb/kse_rev2_reserve_check.sv", "build/rev2/src/tb/kse_fabric_tb.sv"]
-plusargs = ["+seed=1", "+last_credit"]
-
 # Layout
 # The revision-2 layout is revision 1's routed fabric with the allocator patch (make eco-rev2-kse_fabric),
 # and files.synth is the netlist that the patched RTL synthesizes to.
@@ -158,3 +142,9 @@ max = 200
 
 [[goal]]
 figure = "cells_added"
+
+# Power
+# The fabric's own bench is its main bench (specification, section Verification, Benches of each level), so its
+# power is that of the bench's random-traffic run from seed 1, over the whole run.
+[power]
+workload = "seed=1"

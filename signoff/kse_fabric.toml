@@ -85,17 +85,14 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20
 
-# Models of the bank macros, which the top-level bench instantiates around the fabric
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.v"]
-
 # Partition bench of the fabric
 [[extra_bench]]
 top = "kse_fabric_tb"
 files = ["tb/kse_reference.sv", "tb/kse_fabric_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Power
+# The fabric's own bench is its main bench (specification, section Verification, Benches of each level), so its
+# power is that of the bench's random-traffic run from seed 1, over the whole run.
+[power]
+workload = "seed=1"
