@@ -10,7 +10,7 @@ include model/model.mk
 include tests/tests.mk
 include eco/rev2.mk
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks help
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks layout-checks-rev2 check-dont-use-case help
 all: help
 
 help:
@@ -88,6 +88,23 @@ layout-checks:
 	  $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
 	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
 	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level)))
+	$(foreach level,$(LEVELS),python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' \
+	  --def $(call KSE_LAYOUT_DEF,$(level)) --synth build/$(level)/synth/$(level).v &&) true
+	$(MAKE) --no-print-directory check-dont-use-case
+
+# Revision 2's layouts, once they are built: the patched fabric keeps cells of both syntheses
+layout-checks-rev2:
+	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def $(kse_rev2_results)/6_final.def \
+	  --synth build/kse_fabric/synth/kse_fabric.v --synth build/rev2/kse_fabric/synth/kse_fabric.v
+	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def $(kse_rev2_top_results)/6_final.def \
+	  --synth build/kse_top/synth/kse_top.v
+
+# Bad input: a layout with a delay cell that synthesis never chose. It passes only when the check fails on it.
+check-dont-use-case:
+	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def tests/cases/dont_use/delay_cell.def \
+	  --synth tests/cases/dont_use/synth.v > build/check_dont_use_case.log; status=$$?; cat build/check_dont_use_case.log; \
+	  test $$status -eq 1 && grep -q '^FAIL .*HB1xp67_ASAP7_75t_R' build/check_dont_use_case.log && \
+	  echo "the don't-use check failed on this case, as it must"
 
 # Sign-off
 # Every level of both revisions from a clean checkout. The partitions come first, since the top reads their
@@ -118,6 +135,7 @@ signoff:
 	  for level in kse_fabric-rev2 kse_top-rev2; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	  done; \
+	  $(MAKE) --no-print-directory layout-checks-rev2 || status=1; \
 	else \
 	  tail -n 40 $(KSE_SIGNOFF_LOGS)/layout-rev2.log; status=1; \
 	fi; \

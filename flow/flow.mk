@@ -3,9 +3,8 @@
 KSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KSE_BUILD := $(or $(realpath $(KSE_ROOT)/build),$(KSE_ROOT)/build)
 KSE_THREADS ?= 4
-# Sign-off timed hold between two partitions 11 ps worse than the routed repair did, so the repair aims 20 ps
-# above it.
-KSE_ECO_HOLD_MARGIN ?= 20
+# The top's routed repair aims this far above hold, in ps, for the reason that tools/eco_timing.tcl gives.
+KSE_ECO_HOLD_MARGIN ?= 6
 KSE_LEVELS := kse_bank kse_fabric kse_top
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -88,8 +87,12 @@ kse_layout = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   KSE_KEEP='$(KSE_KEEP_$(1))' \
   NUM_CORES=$(KSE_THREADS) \
   OPENROAD_EXE=$(KSE_PNR_EXE) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*' \
+  DONT_USE_CELLS='$(KSE_DONT_USE)' \
   -o $(call kse_results,$(1))/1_1_yosys_canonicalize.rtlil
+
+# The flow's don't-use list: weak xp sizes, clock gates (synthesis infers its own), and the flops without a
+# scan twin. Every layout step applies it, and make layout-checks holds each level's final layout to it.
+KSE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
 # Reports and checks of a saved stage: $(1) level, $(2) mode (default func)
 kse_report_env = KSE_LEVEL=$(1) \
@@ -138,7 +141,18 @@ $(call kse_results,$(1))/1_2_yosys.sdc: $(KSE_ROOT)/constraints/$(1).func.sdc
 synth-$(1): $(KSE_BUILD)/$(1)/synth/$(1).v
 
 kse_inputs_$(1) := $(call kse_results,$(1))/1_2_yosys.v $(call kse_results,$(1))/1_2_yosys.sdc \
-  $(KSE_BUILD)/$(1)/floorplan/floorplan.json $(if $(KSE_VIEW_LEFS_$(1)),$(KSE_BUILD)/$(1)/views.sha)
+  $(KSE_BUILD)/$(1)/floorplan/floorplan.json $(if $(KSE_VIEW_LEFS_$(1)),$(KSE_BUILD)/$(1)/views.sha) \
+  $(KSE_BUILD)/$(1)/settings.sha
+
+# Layout settings
+# The level's configuration, the shared settings, the hooks and their scripts: a change in any of them
+# restarts the level at the floorplan.
+$(KSE_BUILD)/$(1)/settings.sha: kse_always
+	mkdir -p $$(@D)
+	cat $(KSE_ROOT)/flow/$(1)/config.mk $(KSE_ROOT)/flow/settings.mk $(KSE_ROOT)/tools/pnr_settings.tcl \
+	  $(sort $(wildcard $(KSE_ROOT)/flow/hooks/*.tcl)) \
+	  $(addprefix $(KSE_ROOT)/flow/scripts/,legalize.tcl place_repair.tcl top_wire_rc.tcl) | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@ && rm -f $(call kse_results,$(1))/2_1_floorplan.odb; fi
 
 # Partition views
 # The stock flow does not see a macro's views change, so new views restart the level at the floorplan.
@@ -279,3 +293,34 @@ routed-pictures-$(1): $(call kse_results,$(1))/6_final.odb
 endef
 
 $(foreach level,$(KSE_LEVELS),$(eval $(call kse_picture_rules,$(level))))
+
+# Timing triage of the top's routed repair
+# Hold at FF and setup at SS of the top's routed layout (KSE_TRIAGE_STAGE: base, the repair's input, or eco,
+# its output), read once by the layout tool's extraction, which the repair uses, and once from OpenROAD's
+# extraction with via resistance, then compared endpoint by endpoint and class by class.
+KSE_TRIAGE_STAGE ?= base
+KSE_TRIAGE := $(KSE_BUILD)/kse_top/triage/$(KSE_TRIAGE_STAGE)
+KSE_TRIAGE_RESULTS := $(KSE_BUILD)/kse_top/results/asap7/kse_top/$(KSE_TRIAGE_STAGE)
+
+# One reading: $(1) corner tag, $(2) view corner, $(3) min or max, $(4) SPEF or empty, $(5) output
+kse_triage_reading = KSE_ROOT=$(KSE_ROOT) KSE_PLATFORM=$(KSE_PLATFORM) KSE_RC_RULES=$(KSE_PLATFORM)/rcx_patterns.rules \
+  KSE_LIBS='$(call kse_corner_libs,kse_top,$(1)) $(foreach level,$(KSE_PARTITIONS),$(call kse_views,$(level))/$(level)_$(2).lib)' \
+  KSE_DB=$(KSE_TRIAGE_RESULTS)/6_final.odb KSE_SPEF=$(4) KSE_SDC=$(KSE_ROOT)/constraints/kse_top.func.sdc \
+  KSE_DELAY=$(3) KSE_SLACK_MAX=40 KSE_ENDPOINTS=$(5) \
+  $(KSE_PNR) $(KSE_ROOT)/tools/hold_endpoints.tcl > $(5:.tsv=.log) 2>&1 || { tail -n 20 $(5:.tsv=.log); exit 1; }
+
+.PHONY: triage-kse_top
+triage-kse_top:
+	mkdir -p $(KSE_TRIAGE)
+	KSE_LEFS='$(call kse_lefs,kse_top) $(KSE_VIEW_LEFS_kse_top)' KSE_DEF=$(KSE_TRIAGE_RESULTS)/6_final.def \
+	  KSE_RC=$(KSE_PLATFORM)/setRC.tcl KSE_RC_RULES=$(KSE_PLATFORM)/rcx_patterns.rules KSE_SPEF=$(KSE_TRIAGE)/vias.spef \
+	  $(KSE_OPENROAD) -no_init -no_splash -threads $(KSE_THREADS) -exit $(KSE_ROOT)/tools/extract_with_vias.tcl \
+	  > $(KSE_TRIAGE)/vias.log 2>&1 || { tail -n 20 $(KSE_TRIAGE)/vias.log; exit 1; }
+	$(call kse_triage_reading,FF,fast,min,,$(KSE_TRIAGE)/hold_own.tsv)
+	$(call kse_triage_reading,FF,fast,min,$(KSE_TRIAGE)/vias.spef,$(KSE_TRIAGE)/hold_vias.tsv)
+	$(call kse_triage_reading,SS,slow,max,,$(KSE_TRIAGE)/setup_own.tsv)
+	$(call kse_triage_reading,SS,slow,max,$(KSE_TRIAGE)/vias.spef,$(KSE_TRIAGE)/setup_vias.tsv)
+	python3 $(KSE_ROOT)/scripts/hold_triage.py --margin 6 --margin 11 --margin 20 \
+	  $(KSE_TRIAGE)/hold_own.tsv $(KSE_TRIAGE)/hold_vias.tsv | tee $(KSE_TRIAGE)/hold.txt
+	python3 $(KSE_ROOT)/scripts/hold_triage.py --margin 10 --margin 20 --margin 40 \
+	  $(KSE_TRIAGE)/setup_own.tsv $(KSE_TRIAGE)/setup_vias.tsv | tee $(KSE_TRIAGE)/setup.txt
