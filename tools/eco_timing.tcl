@@ -17,12 +17,25 @@ read_sdc $::env(KSE_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair
+# The repair keeps to the flow's cell list, as every stage before it does: without it, hold repair took the
+# slow HB1xp67 delay cells that the list bars, and some served as slew buffers.
 remove_fillers
-# Slews are repaired with 10% in hand, since sign-off's own extraction read two pins 1 to 2% over the limit
-# that this repair had just met.
-repair_routed_timing -setup_margin 0 -hold_margin $::env(KSE_ECO_HOLD_MARGIN) \
+set_dont_use $::env(DONT_USE_CELLS)
+# Hold margin: this repair's extraction gives vias no resistance, where sign-off's extraction gives each cut
+# the platform's value (17.2 ohm on V1 to V3, down to 6.3 on V8 and V9), and clock wires over the partitions
+# pass many vias. On the routed top of the clean run of aacbe60, sign-off's extraction read hold at FF up to
+# 5.3 ps worse than this repair's on shift paths, 9.0 ps at top registers and 10.6 ps between two partitions
+# (runs/top_eco.rst). Only shift paths came under 8 ps in either reading, and the others read 12.9 ps or more
+# by sign-off's extraction, so the repair aims 6 ps above hold, which covers the shift paths' difference.
+# Ends that already meet that margin get no padding (-hold_missed_only): by default the repair pads narrow
+# ends too, which took about 1,000 BUFx2 onto shift paths whatever the margin was.
+# Slews are repaired with 20% in hand, the most that changes this repair's choices (25% gave the same layout).
+# Sign-off's extraction counts the vias of nets that step between M6 and M7 over the partitions, and read the
+# far pins of such nets up to a fifth slower than this repair (runs/top_eco.rst); with 10% in hand two pins
+# came out over the limit.
+repair_routed_timing -setup_margin 0 -hold_margin $::env(KSE_ECO_HOLD_MARGIN) -hold_args -hold_missed_only \
   -extract_args "-ext_model_file $::env(RCX_RULES)" \
-  -design_args "-slew_margin 10 -cap_margin 10"
+  -design_args "-slew_margin 20 -cap_margin 10"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
