@@ -73,7 +73,7 @@ ci-floorplan: ci-flow
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(KSE_EARLY_kse_bank)
 
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early
+	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case
 
 # Layout checks of the project's own, on each level's latest layout
 # The timing ECO's layout counts where it ran, else the routed one, else the placed one.
@@ -101,6 +101,7 @@ layout-checks-rev2:
 
 # Bad input: a layout with a delay cell that synthesis never chose. It passes only when the check fails on it.
 check-dont-use-case:
+	mkdir -p build
 	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def tests/cases/dont_use/delay_cell.def \
 	  --synth tests/cases/dont_use/synth.v > build/check_dont_use_case.log; status=$$?; cat build/check_dont_use_case.log; \
 	  test $$status -eq 1 && grep -q '^FAIL .*HB1xp67_ASAP7_75t_R' build/check_dont_use_case.log && \

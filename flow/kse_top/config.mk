@@ -29,6 +29,12 @@ export LAYER_PARASITICS_FILE = $(KSE_ROOT)/flow/scripts/top_wire_rc.tcl
 export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/legalize.tcl
 export POST_RESIZE_TCL = $(KSE_ROOT)/flow/scripts/place_repair.tcl
+# Slew is repaired here with 30% in hand. A net from the west strip to the channel at x = 224 um crosses a
+# bank over 210 um with no row under it, and the router steps it between M6 and M7 round the top's straps
+# (104 vias on one such net). The estimate and the routed repair give vias no resistance, and sign-off read
+# such nets' far pins about a fifth slower than the routed repair, up to 0.337 ns against the limit of 0.32.
+# Here, before routing, the strips and channels still have rows for the buffers that this takes.
+export SLEW_MARGIN = 30
 
 # Clock tree
 # Port registers that the tree reaches more than this far from the mean arrival at either corner get a leaf
