@@ -27,3 +27,13 @@ $(REV2_SRC)/applied: build/rev2/sources.sha
 # Layout
 # The allocator patch on the routed fabric, its views and the revision-2 top
 include eco/rev2_layout.mk
+
+# Frozen except lists
+# The cells of revision 1's layout that each revision-2 ECO moved, turned or removed, written into the
+# level's configuration. Run after a new revision-1 layout, once the ECOs are built, and commit the result.
+.PHONY: rev2-except
+rev2-except:
+	python3 eco/rev2_except.py --start $(call kse_results,kse_fabric)/6_final.def \
+	  --eco $(kse_rev2_results)/6_final.def --toml signoff/kse_fabric-rev2.toml
+	python3 eco/rev2_except.py --start $(KSE_REV2_TOP_START)/6_final.def \
+	  --eco $(kse_rev2_top_results)/6_final.def --toml signoff/kse_top-rev2.toml
