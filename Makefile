@@ -75,22 +75,28 @@ ci-floorplan: ci-flow
 ci:
 	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case
 
-# Layout checks of the project's own, on each level's latest layout
+# Layout checks of the project's own, on each level's latest layout. Every check runs, and the target fails
+# if any of them failed.
 # The timing ECO's layout counts where it ran, else the routed one, else the placed one.
 KSE_LAYOUT_DEF = $(firstword $(wildcard $(KSE_BUILD)/$(1)/results/asap7/$(1)/eco/6_final.def \
   $(call kse_results,$(1))/6_final.def) $(call kse_results,$(1))/3_place.def)
 KSE_ABSTRACTS := $(foreach level,kse_bank kse_fabric,build/$(level)/views/$(level).lef)
 
 layout-checks:
-	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(call KSE_LAYOUT_DEF,kse_bank)
-	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_fabric --def $(call KSE_LAYOUT_DEF,kse_fabric)
+	status=0; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(call KSE_LAYOUT_DEF,kse_bank) \
+	  || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_fabric --def $(call KSE_LAYOUT_DEF,kse_fabric) \
+	  || status=1; \
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_top --def $(call KSE_LAYOUT_DEF,kse_top) \
-	  $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
-	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef))
-	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level)))
+	  $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef)) || status=1; \
+	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef)) \
+	  || status=1; \
+	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level))) || status=1; \
 	$(foreach level,$(LEVELS),python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' \
-	  --def $(call KSE_LAYOUT_DEF,$(level)) --synth build/$(level)/synth/$(level).v &&) true
-	$(MAKE) --no-print-directory check-dont-use-case
+	  --def $(call KSE_LAYOUT_DEF,$(level)) --synth build/$(level)/synth/$(level).v || status=1;) \
+	$(MAKE) --no-print-directory check-dont-use-case || status=1; \
+	exit $$status
 
 # Revision 2's layouts, once they are built: the patched fabric keeps cells of both syntheses
 layout-checks-rev2:
