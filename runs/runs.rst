@@ -570,6 +570,106 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - top's routed repair with the cell list and a 6 ps hold margin, slews 10% in hand (--only slack,electrical; FAIL: slew at 2 pins)
+     - 95d88f9 and the working tree
+     - kse_top
+     - ECO
+     - +29.5
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
+   * - as above, slews 20% in hand (FAIL: slew at 1 pin)
+     - 95d88f9 and the working tree
+     - kse_top
+     - ECO
+     - +17.0
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
+   * - as above, slews 10%, nets over 100 um kept to M6 and M7 (FAIL: slew at 2 pins)
+     - 95d88f9 and the working tree
+     - kse_top
+     - ECO
+     - +27.1
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
+   * - no routed repair (FAIL: slew at 3 partition pins)
+     - 95d88f9 and the working tree
+     - kse_top
+     - GDS
+     - +29.8
+     - 0
+     - +2.6
+     - \-
+     - \-
+     - \-
+   * - placement slew 30% in hand, routed repair slews 20% (--only slack,electrical; PASS)
+     - 1aef665
+     - kse_top
+     - ECO
+     - +11.0
+     - 0
+     - +4.9
+     - \-
+     - \-
+     - \-
+   * - record run of make signoff, whole sign-off (SIGNOFF PASS)
+     - 1aef665
+     - kse_bank
+     - GDS, sign-off
+     - +25.6
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - \-
+   * - record run of make signoff, whole sign-off (SIGNOFF PASS)
+     - 1aef665
+     - kse_fabric
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - \-
+   * - record run of make signoff, whole sign-off (SIGNOFF OPEN: ir)
+     - 1aef665
+     - kse_top
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - \-
+   * - record run of make signoff, whole sign-off (SIGNOFF FAIL: frozen, except list of release 1.0)
+     - 1aef665
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +9.5
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - \-
+   * - record run of make signoff, whole sign-off (SIGNOFF FAIL: frozen, goals, levels; ir open)
+     - 1aef665
+     - kse_top-rev2
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

@@ -427,3 +427,41 @@ against 19 of 20 in control before; the survivor that ``drain_timing`` now catch
 ``active_final``, and ``written_final[2]`` stuck at 0 at input 1 of fabric router 1, one of the
 ``final_pending`` mutants that shift one read by at most a cycle. The revision-2 fabric's main bench still
 catches 25 of 30 (83.3%), which a release counts alone.
+
+The record run of release 1.1
+-----------------------------
+
+Release 1.1 lays every level out again: the don't-use list from the floorplan on, the top's placement with 30%
+of slew in hand, and the top's new routed repair. ``make signoff SIGNOFF_FLAGS=--record`` ran in the working
+build at 1aef665, from 22:51 to 00:04 UTC (1 h 13 min; the layouts were built before it, in about 15 minutes),
+and wrote the figures of every level into ``runs/signoff.csv``.
+
+.. table:: Verdicts of the record run (commit 1aef665)
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed or open
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +25.6       +10.0       0.32%
+   ``kse_fabric``       SIGNOFF PASS   +22.0       +8.4        0.28%
+   ``kse_top``          SIGNOFF OPEN   +11.0       +4.9        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF FAIL   +9.5        +9.9        0.28%             frozen
+   ``kse_top-rev2``     SIGNOFF FAIL   +11.0       +4.9        1.89%             frozen, goals, levels; ir open
+   ===================  =============  ==========  ==========  ================  ==================================
+
+The revision-2 fabric's frozen check found 150 changes that its except list did not name and 140 names that
+matched no change: the list named the cells that the ECO had moved or removed on release 1.0's fabric. On the
+new fabric the ECO moved 78 cells and removed 140 (218 changes); ``eco/rev2_except.py`` now writes the list from
+the two layouts (b07d3d5), and ``signoff run signoff/kse_fabric-rev2.toml --only frozen,goals`` then passed
+frozen with 218 excepted changes. The revision-2 top's timing round found nothing to repair on the new top, so
+its DEF equals revision 1's, and sign-off's frozen check stopped with "frozen.start is the final layout itself";
+its ECO goals then had no figures, and levels failed on the fabric's run. Frozen and goals are ``tool:`` rows
+since 6368820, with ``scripts/check_same_layout.py`` standing in. The throughput and die-area goals of that
+run passed.
+
+The own checks: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains, flat timing
+SS setup +5.8 ps and FF hold +4.9 ps (the revision-2 runs, by ``make check-flat-timing-rev2``: the same), the
+top grid's IR drop 0.814% and 0.770% with sums per rail of 1.134% and 1.077%, all passing. ``make
+layout-checks`` failed on the bank's utilization, 52.1% against 52%, and stopped there; run again by hand after
+826e118, which lets every check run, every other layout check passed: the fabric 48.5% of its core less the
+keep-out, outlines, pins, keep-outs, scan chains, channels of 3.78 to 11.88 um, SLVT 0%, no cell of the
+don't-use list at any level, and the check's bad case failing as it must.
