@@ -208,35 +208,38 @@ grid and 1% inside each partition.
    ==============  ===========  ================
    Grid            Share of 2%  Drop
    ==============  ===========  ================
-   ``kse_top``     1%           1.889% (13.2 mV)
+   ``kse_top``     1%           1.893% (13.2 mV)
    ``kse_bank``    1%           0.321% (2.24 mV)
-   ``kse_fabric``  1%           0.297% (2.08 mV)
+   ``kse_fabric``  1%           0.279% (1.95 mV)
    ==============  ===========  ================
 
-.. table:: Power in the workload run, typical corner (mW)
+.. table:: Power at the typical corner (mW)
 
    ===========  ======
    Part         Power
    ===========  ======
-   each bank    86.74
-   fabric       5.40
-   whole block  361.41
+   each bank    86.90
+   fabric       12.57
+   whole block  369.12
    ===========  ======
 
 The drops and powers are the figures ``ir_drop_pct``, ``ir_drop_mv`` and
-``power_mw`` of each level's sign-off run in the release run, ``make signoff
-SIGNOFF_FLAGS=--release`` at commit ff8d01a, and equal those of the clean run
-at 052ccb2. Each bank's power includes 80.91 mW of SRAM (``macro_power_mw`` of the
+``power_mw`` of each level's sign-off run in the release run of release 1.1,
+``make signoff SIGNOFF_FLAGS=--release`` at commit 0c82f95. A bank's and the
+block's power are those of the engine bench's workload run; the fabric's is
+that of its partition bench's random-traffic run (``seed=1``), which drives it
+at full rate, and was 5.40 mW on the engine bench's workload in release 1.0.
+Each bank's power includes 80.91 mW of SRAM (``macro_power_mw`` of the
 same run), which is the macros' own Liberty power plus the 32 mW that the
 specification adds for its eight ``fakeram_256x64`` (2.5 mW each) and four
 ``fakeregfile_128x64`` (3 mW each). The block's power counts each partition
-at its own run's figure (4 x 86.74 + 5.40 = 352.37 mW of the 361.41 mW; 361.25 mW in revision 2, with the fabric at 5.44 mW).
+at its own run's figure (4 x 86.90 + 12.57 = 360.17 mW of the 369.12 mW; 368.91 mW in revision 2, with the fabric at 12.54 mW).
 
 Sign-off's check of the top feeds each partition's whole power into the top's
 grid on one row of the partition's pin nodes through its centre, while a
 bank's SRAMs draw most of its current near their own pins (run record on the
 top's IR drop). Its figure for ``kse_top`` is therefore pessimistic. It fails
-the 1% (1.839% on VDD and 1.889% on VSS, both in ``u_bank1``), and the
+the 1% (1.842% on VDD and 1.893% on VSS, both in ``u_bank1``), and the
 project's own check of the top's grid (``make check-top-grid-ir``), which puts
 each partition's current where the partition draws it, stands in for it on
 the pending list. In the same release run that check
@@ -271,22 +274,23 @@ reference registers with their arrivals in its first lines.
    ======================  ================  ================
    Clock                   SS                FF
    ======================  ================  ================
-   ``clk`` of the block    384.3 and 450.0   220.1 and 251.5
-   ``pclk`` of the block   231.4 and 262.6   164.5 and 185.9
-   ``clk`` of a bank       222.1 and 268.6   121.9 and 144.0
-   ``clk`` of the fabric   243.0 and 289.8   135.8 and 160.2
+   ``clk`` of the block    447.8 and 516.3   284.0 and 324.6
+   ``pclk`` of the block   225.0 and 255.2   144.2 and 162.4
+   ``clk`` of a bank       235.2 and 282.0   127.6 and 151.0
+   ``clk`` of the fabric   242.1 and 292.0   134.8 and 160.3
    ======================  ================  ================
 
 The delays are those that the functional SDCs of ``make handoff-rev1`` list,
-run in the release run's clone of ff8d01a (the same as at 21bd5ca) with the extraction guards described under Hand-off
-views. The shift SDCs name reference registers of their own, whose arrivals
-differ from these by up to 20.5 ps (the block's ``clk`` at FF).
+run in the clone of the release run of release 1.1 (commit 0c82f95) with the
+extraction guards described under Hand-off views. The shift SDCs name reference
+registers of their own, whose arrivals differ from these by up to 7.4 ps (the
+fabric's ``clk`` at SS).
 
 Every register on a port path is clocked within 5% of the period of the mean
 arrival, at every corner. That is 45.45 ps for ``clk`` in the functional mode
 and 500 ps for ``pclk`` and for both clocks in shift. The top's sign-off run
-in the release run gives 40.1 ps for ``clk`` at FF as its largest offset
-(40.2 ps in revision 2). A chip whose tree meets the block's insertion delay therefore
+in the release run of release 1.1 gives 20.9 ps for ``clk`` at SS as its largest
+offset, in both revisions. A chip whose tree meets the block's insertion delay therefore
 sees each port register within that window of it.
 
 Resets

@@ -670,6 +670,56 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 0c82f95
+     - kse_bank
+     - GDS, sign-off
+     - +25.6
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 0c82f95
+     - kse_fabric
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.1, whole sign-off at the release bars (SIGNOFF FAIL: ir, tool: row)
+     - 0c82f95
+     - kse_top
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 0c82f95
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +9.5
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.1, whole sign-off at the release bars (SIGNOFF FAIL: ir, frozen, goals, tool: rows)
+     - 0c82f95
+     - kse_top-rev2
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

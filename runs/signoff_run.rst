@@ -465,3 +465,38 @@ layout-checks`` failed on the bank's utilization, 52.1% against 52%, and stopped
 826e118, which lets every check run, every other layout check passed: the fabric 48.5% of its core less the
 keep-out, outlines, pins, keep-outs, scan chains, channels of 3.78 to 11.88 um, SLVT 0%, no cell of the
 don't-use list at any level, and the check's bad case failing as it must.
+
+The release run of release 1.1
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of 0c82f95 beside the locked files, with an empty
+build folder, an empty home and a bare environment, from 00:09 to 01:34 UTC on 2026-12-23 (1 h 24 min). While
+its sign-off runs went on, ``make routed-pictures-*``, ``make handoff-rev1`` (00:28 to 00:48) and ``make
+handoff-rev2`` (00:53 to 01:13) ran in the same clone on its layouts.
+
+.. table:: Verdicts of the release run of release 1.1 (commit 0c82f95), release bars
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +25.6       +10.0       0.32%
+   ``kse_fabric``       SIGNOFF PASS   +22.0       +8.4        0.28%
+   ``kse_top``          SIGNOFF FAIL   +11.0       +4.9        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +9.5        +9.9        0.28%
+   ``kse_top-rev2``     SIGNOFF FAIL   +11.0       +4.9        1.89%             ir, frozen, goals (``tool:`` rows)
+   ===================  =============  ==========  ==========  ================  ==================================
+
+Record passed at every level (figures within 2% of ``runs/signoff.csv``), and levels passed at both tops.
+The revision-2 top's goals check passed its throughput and die-area goals and could not measure
+``cells_moved`` and ``cells_added``; its frozen check stopped with "frozen.start is the final layout itself".
+``make layout-checks-rev2`` found the two tops' DEFs equal (``scripts/check_same_layout.py``) and no cell of
+the don't-use list in either revision-2 level.
+
+Every level's ``6_final.v`` of both revisions equals, by SHA-256, the one built in the working build for the
+record run (first 16 digits: bank 3dec9b405271d435, fabric af8db87bec4a6b84, top
+80fc1b8bc3b447f1, revision-2 fabric 4c3b2958764c6594; the revision-2 top's equals revision 1's).
+
+Own checks: latency, four-state reset, scan shift, flat timing (SS setup +5.8 ps, FF hold +4.9 ps), the top
+grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the fabric's and the top's floorplan checks,
+channels, SLVT, the don't-use checks and the bad cases passed; the bank's utilization failed at 52.1% against
+52%. The hand-off built 33 views of each revision, and no SPEF net lost its ``*CONN``.
