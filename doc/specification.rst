@@ -1061,6 +1061,16 @@ drives the fabric's ports directly and checks the last-credit rule on every
 so that both revisions of the partition are judged alike. The engine bench
 still runs the fabric as part of ``kse_top``, where its checks are unchanged.
 
+In both revisions the ``seed=1`` run also checks in every cycle, from the
+ports, that each stage-one router grants a maximal matching: no input that
+holds a flit for an output with a credit is left idle while that output is
+idle too. An ordinary flit at an output's last credit is left out, since the
+revisions differ there. Two directed phases run among the random ones. One
+sends a lone flit on every input and output of the four routers, from reset,
+so that it meets each priority diagonal. The other withholds every
+``fwd_credit``, before and after a reset taken with all credits spent, and
+each output must then send exactly ``BUFFER_DEPTH`` flits.
+
 The fabric's power is that of the partition bench's ``seed=1`` run, over the
 whole run (``[power]`` of both fabric configurations); until release 1.1 it was
 that of the engine bench's workload run. The run records give both figures.

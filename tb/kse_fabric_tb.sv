@@ -82,6 +82,7 @@ module kse_fabric_tb;
   int final_percent = 10;
   int hot_bank = -1;
   bit lane_bank_fixed = 1'b0;
+  bit [LANES-1:0] lane_enabled = '1;
   int drain_percent[BANKS] = '{100, 100, 100, 100};
   bit round_robin_drain = 1'b0;
   int reverse_percent = 50;
@@ -191,6 +192,30 @@ module kse_fabric_tb;
     end
   endfunction
 
+  // Maximal matching per router
+  // Grants seen at this edge were made two cycles earlier, so they are judged against the flits written by then
+  // and the credits held then, which leave out the one on fwd_credit now. An ordinary flit at an output's last
+  // credit is skipped, because revision 2 keeps that credit for a final flit.
+  function automatic void check_matching(bit [LANES-1:0] departed);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int router = lane / PORTS;
+      if (departed[lane])
+        continue;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int index = PORTS * bank + router;
+        int credits = BUFFER_DEPTH - bank_occupancy[index] - int'(fwd_credit[index]);
+        bit qualified;
+
+        if (fwd_valid[index] || in_flight[lane][bank].size() == 0 || in_flight[lane][bank][0].sent > cycle - 2)
+          continue;
+        qualified = credits >= 2 || (credits == 1 && in_flight[lane][bank][0].flit.final_kmer);
+        if (qualified)
+          fail($sformatf("router %0d: input %0d and output %0d both left idle with a flit waiting and %0d credits",
+                         router, lane % PORTS, bank, credits));
+      end
+    end
+  endfunction
+
   // Bank input buffers, emptied by the stage-two router
   function automatic void drain_banks();
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -225,7 +250,7 @@ module kse_fabric_tb;
       flit.kmer = 32'(rng.next());
       flit.tag = 5'(rng.next());
       flit.final_kmer = rng.chance(final_percent);
-      if (sending && lane_credits[lane] != 0 && rng.chance(send_percent)) begin
+      if (sending && lane_enabled[lane] && lane_credits[lane] != 0 && rng.chance(send_percent)) begin
         if (hot_bank >= 0)
           bank = hot_bank;
         else if (lane_bank_fixed)
@@ -318,6 +343,7 @@ module kse_fabric_tb;
     end else begin
       reset_edges = 0;
       check_forward(departed);
+      check_matching(departed);
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_credit[lane] !== departed[lane])
           fail($sformatf("lane %0d: lane_credit %b with %0d flit leaving", lane, lane_credit[lane], departed[lane]));
@@ -366,6 +392,59 @@ module kse_fabric_tb;
     drain_percent = '{100, 100, 100, 100};
   endtask
 
+  // Lone flits
+  // Each case sends one flit through every router from the same input to the same output, starting 0 to 3 cycles
+  // after a reset, so that the flit meets each priority diagonal. With nothing else stored, check_matching fails
+  // any cycle in which it waits.
+  task automatic lone_flits();
+    reverse_percent = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int input_port = 0; input_port < PORTS; input_port++) begin
+          reset_fabric(3);
+          repeat (delay)
+            @(negedge clk);
+          hot_bank = bank;
+          foreach (lane_enabled[lane])
+            lane_enabled[lane] = lane % PORTS == input_port;
+          sending = 1'b1;
+          @(negedge clk);
+          wait_empty();
+        end
+      end
+    end
+    lane_enabled = '1;
+    hot_bank = -1;
+    reverse_percent = 50;
+  endtask
+
+  // Credits from reset
+  // With no credit returned, each stage-one output must send exactly BUFFER_DEPTH flits, from the running fabric
+  // and again after a reset taken with every credit spent. Each lane of a router feeds its own bank so that no
+  // output starves, and every flit is final so that revision 2 spends the last credit too.
+  task automatic spend_credits();
+    reverse_percent = 0;
+    drain_percent = '{0, 0, 0, 0};
+    lane_bank_fixed = 1'b1;
+    final_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      if (round != 0)
+        reset_fabric(3);
+      sending = 1'b1;
+      repeat (40)
+        @(negedge clk);
+      foreach (bank_occupancy[index])
+        if (bank_occupancy[index] != BUFFER_DEPTH)
+          fail($sformatf("fwd %0d: %0d flits sent with no credit returned, where %0d are due%s", index,
+                         bank_occupancy[index], BUFFER_DEPTH, round != 0 ? " after reset" : ""));
+    end
+    drain_percent = '{100, 100, 100, 100};
+    wait_empty();
+    lane_bank_fixed = 1'b0;
+    final_percent = 10;
+    reverse_percent = 50;
+  endtask
+
   task automatic reset_fabric(int cycles);
     @(negedge clk);
     rst_n = 1'b0;
@@ -408,6 +487,10 @@ module kse_fabric_tb;
     lane_bank_fixed = 1'b1;
     drain_percent = '{100, 10, 100, 60};
     run_phase(400);
+
+    // Directed allocation cases
+    lone_flits();
+    spend_credits();
 
     // Reset in mid-traffic
     sending = 1'b1;
