@@ -22,10 +22,7 @@ export MACRO_PLACE_HALO = 4 4
 export MAX_ROUTING_LAYER = M5
 
 # Placement
-# Slack beyond the target goes to area. Without it the routed bank met setup by 25 ps and its cells came to
-# 52.1% of the core, over the bank's utilization.
 export PLACE_DENSITY = 0.55
-export KSE_SPEND_SLACK = 1
 
 # Clock tree
 # The memories join the register tree on leaf cells of their own instead of a macro tree.
