@@ -10,9 +10,3 @@ set_opt_config -keep_port_buffers 1
 # The stock floorplan step repairs setup before any later stage applies the flow's don't-use list, and it left
 # about 900 cells a partition at the barred xp33 and xp67 sizes, so the list is applied here, in the first hook.
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Slack for area
-# A level that sets KSE_SPEND_SLACK has placement and setup repair give the slack beyond their target to area.
-if {[info exists ::env(KSE_SPEND_SLACK)]} {
-  set_opt_config -spend_slack 1
-}
