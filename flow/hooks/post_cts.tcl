@@ -10,9 +10,10 @@ estimate_parasitics -placement
 # The tree builder has no rows over the partitions, so a branch may run over a bank and back. Such wires keep
 # their delay at FF, where the cells get faster, and at the top they put the configuration registers in the
 # east channel 49 ps after the mean. Where a level sets KSE_PORT_ARRIVAL_PS, each group of port registers
-# further than that from the mean at either corner gets a leaf of its own. The leaf is a chain of one to six
+# further than that from the mean at either corner gets a leaf of its own. The leaf is a chain of up to six
 # copies of the group's leaf cell, fed from the tree net within 60 um that brings the group nearest the mean
-# at both corners. A group is the port registers of one leaf net, or the clock gate above gated ones.
+# at both corners. With no copy the group hangs on that net itself, which a late group behind a clock gate may
+# need. A group is the port registers of one leaf net, or the clock gate above gated ones.
 proc ::kse_tree_nets {clock_net} {
   set found {}
   set pending [list $clock_net]
@@ -57,7 +58,7 @@ proc ::kse_build_leaf {name master x y source loads cells} {
     set buffer [odb::dbInst_create $block $master ${name}_$step]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_$step]
+    set output [odb::dbNet_create $block ${name}_net_$step]
     $output setSigType CLOCK
     foreach pin [$buffer getITerms] {
       if {[$pin isOutputSignal]} {
@@ -86,7 +87,7 @@ proc ::kse_remove_leaf {name cells loads nets} {
   }
   for {set step 0} {$step < $cells} {incr step} {
     odb::dbInst_destroy [$block findInst ${name}_$step]
-    odb::dbNet_destroy [$block findNet ${name}_$step]
+    odb::dbNet_destroy [$block findNet ${name}_net_$step]
   }
 }
 
@@ -154,18 +155,16 @@ proc ::kse_port_leaves {clock limit} {
     set before [::kse_group_offset $clock $pins $means]
     set best [list $before 0 NULL]
     set name port_clock_$index
-    for {set cells 1} {$cells <= 6} {incr cells} {
-      set head [::kse_build_leaf $name $master $x $y [lindex $nets 0] $loads $cells]
+    for {set cells 0} {$cells <= 6} {incr cells} {
       foreach net $candidates {
-        $head disconnect
-        $head connect $net
+        ::kse_build_leaf $name $master $x $y $net $loads $cells
         estimate_parasitics -placement
         set offset [::kse_group_offset $clock $pins $means]
         if {$offset < [lindex $best 0]} {
           set best [list $offset $cells $net]
         }
+        ::kse_remove_leaf $name $cells $loads $nets
       }
-      ::kse_remove_leaf $name $cells $loads $nets
     }
 
     # Best try, where it beats the tree
