@@ -101,7 +101,7 @@ $(kse_rev2_views)/kse_fabric.lef: $(kse_rev2_views)/kse_fabric_slow.lib
 # times at its ports, so the top gets the same timing round as the fabric, under the same move limit, and
 # its GDS is merged again.
 KSE_REV2_TOP_LEFS := $(call kse_views,kse_bank)/kse_bank.lef $(kse_rev2_views)/kse_fabric.lef
-KSE_REV2_TOP_GDS := $(call kse_results,kse_bank)/6_final.gds $(kse_rev2_results)/6_final.gds
+KSE_REV2_TOP_GDS := $(call kse_final,kse_bank)/6_final.gds $(kse_rev2_results)/6_final.gds
 KSE_REV2_TOP_SLOW := $(call kse_views,kse_bank)/kse_bank_slow.lib $(kse_rev2_views)/kse_fabric_slow.lib
 KSE_REV2_TOP_FAST := $(call kse_views,kse_bank)/kse_bank_fast.lib $(kse_rev2_views)/kse_fabric_fast.lib
 kse_rev2_top_layout = $(call kse_layout,kse_top) WORK_HOME=$(KSE_REV2_TOP) FLOW_VARIANT=eco \
@@ -115,7 +115,7 @@ eco-rev2-kse_top gds-rev2-kse_top: $(kse_rev2_top_results)/6_final.odb
 
 $(KSE_REV2_TOP)/start.sha: kse_always
 	$(call kse_rev2_stamp,$(addprefix $(KSE_REV2_TOP_START)/6_final.,odb def v spef) \
-	  $(KSE_REV2_TOP_START)/6_1_fill.sdc $(call kse_results,kse_bank)/6_final.gds $(KSE_REV2_TOP_LEFS) \
+	  $(KSE_REV2_TOP_START)/6_1_fill.sdc $(call kse_final,kse_bank)/6_final.gds $(KSE_REV2_TOP_LEFS) \
 	  $(KSE_REV2_TOP_SLOW) $(KSE_REV2_TOP_FAST))
 
 $(kse_rev2_top_results)/6_final.odb: $(KSE_REV2_TOP)/start.sha $(kse_rev2_results)/6_final.gds \

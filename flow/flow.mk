@@ -78,6 +78,10 @@ include $(KSE_ROOT)/tools/kse.mk
 # step is marked done, so a changed netlist or SDC restarts the flow at the floorplan and an
 # unchanged one restarts nowhere.
 kse_results = $(KSE_BUILD)/$(1)/results/asap7/$(1)/base
+
+# A partition whose routed layout takes the timing ECO hands that layout on to its views and the top.
+KSE_FINAL_VARIANT_kse_bank := eco
+kse_final = $(KSE_BUILD)/$(1)/results/asap7/$(1)/$(or $(KSE_FINAL_VARIANT_$(1)),base)
 # The stock flow runs its stages one at a time, also when a parallel make calls it.
 kse_layout = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(KSE_ROOT)/flow/$(1)/config.mk \
@@ -107,8 +111,8 @@ kse_view_env = KSE_LEVEL=$(1) KSE_CORNER=$(2) \
   KSE_PLATFORM=$(KSE_PLATFORM) \
   KSE_LIBS='$(call kse_corner_libs,$(1),$(kse_corner_tag_$(2))) $(KSE_MACRO_LIBS_$(1))' \
   KSE_SDC=$(KSE_ROOT)/constraints/$(1).func.sdc \
-  KSE_DB=$(call kse_results,$(1))/6_final.odb \
-  KSE_SPEF=$(call kse_results,$(1))/6_final.spef \
+  KSE_DB=$(call kse_final,$(1))/6_final.odb \
+  KSE_SPEF=$(call kse_final,$(1))/6_final.spef \
   KSE_VIEWS=$(call kse_views,$(1))
 
 kse_placed_def = KSE_DB=$(call kse_results,$(1))/3_place.odb KSE_DEF=$(call kse_results,$(1))/3_place.def \
@@ -224,7 +228,7 @@ KSE_VIEW_CORNERS := slow typical fast
 
 # One session a corner: $(1) level, $(2) corner
 define kse_view_rule
-$(call kse_views,$(1))/$(1)_$(2).lib: $(call kse_results,$(1))/6_final.odb $(KSE_ROOT)/constraints/$(1).func.sdc \
+$(call kse_views,$(1))/$(1)_$(2).lib: $(call kse_final,$(1))/6_final.odb $(KSE_ROOT)/constraints/$(1).func.sdc \
   $(KSE_ROOT)/flow/scripts/write_views.tcl
 	mkdir -p $$(@D)
 	$(call kse_view_env,$(1),$(2)) $(KSE_PNR) $(KSE_ROOT)/flow/scripts/write_views.tcl > $$(@D)/$(2).log

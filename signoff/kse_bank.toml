@@ -3,8 +3,8 @@ design = "designs/kse_bank.json"
 
 [files]
 synth = "build/kse_bank/synth/kse_bank.v"
-def = "build/kse_bank/results/asap7/kse_bank/base/6_final.def"
-gds = "build/kse_bank/results/asap7/kse_bank/base/6_final.gds"
+def = "build/kse_bank/results/asap7/kse_bank/eco/6_final.def"
+gds = "build/kse_bank/results/asap7/kse_bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"

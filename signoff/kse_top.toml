@@ -153,7 +153,7 @@ to_ns = "window_end_ns"
 [[macro]]
 name = "kse_bank"
 lef = "build/kse_bank/views/kse_bank.lef"
-gds = "build/kse_bank/results/asap7/kse_bank/base/6_final.gds"
+gds = "build/kse_bank/results/asap7/kse_bank/eco/6_final.gds"
 lib = { slow = "build/kse_bank/views/kse_bank_slow.lib", typical = "build/kse_bank/views/kse_bank_typical.lib", fast = "build/kse_bank/views/kse_bank_fast.lib" }
 
 [[macro]]

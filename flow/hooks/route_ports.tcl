@@ -10,3 +10,13 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(KSE_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# Setup repair options on global routes
+# The stock step calls repair_timing through repair_timing_helper, which takes no further options, so a level
+# that sets KSE_GRT_REPAIR_ARGS gets them added here.
+if {[info exists ::env(KSE_GRT_REPAIR_ARGS)]} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_stock {*}$args {*}$::env(KSE_GRT_REPAIR_ARGS)
+  }
+}

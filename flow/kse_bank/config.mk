@@ -30,6 +30,10 @@ export PRE_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(KSE_ROOT)/flow/hooks/cts_post.tcl
 
 # Global route
+# Setup repair on global routes changes only the cells of failing paths. Left to size all cells together, it
+# resized 3,124 of them for 29 ends, and the bank came out at 52.1% of its core while its routed layout met
+# setup by 25 ps. One hold miss on a macro input that this leaves is mended by the routed timing ECO.
 export PRE_GLOBAL_ROUTE_TCL = $(KSE_ROOT)/flow/hooks/route_ports.tcl
+export KSE_GRT_REPAIR_ARGS = -few_cells
 
 include $(KSE_ROOT)/flow/settings.mk

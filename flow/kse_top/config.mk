@@ -16,7 +16,9 @@ KSE_PARTITIONS = kse_bank kse_fabric
 KSE_MACRO_LEFS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level).lef)
 KSE_SLOW_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_slow.lib)
 KSE_FAST_VIEWS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/views/$(level)_fast.lib)
-export ADDITIONAL_GDS = $(foreach level,$(KSE_PARTITIONS),$(KSE_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
+export ADDITIONAL_GDS = $(foreach level,$(KSE_PARTITIONS),$(firstword \
+  $(wildcard $(KSE_BUILD)/$(level)/results/asap7/$(level)/eco/6_final.gds) \
+  $(KSE_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds))
 
 # Floorplan
 export MAX_ROUTING_LAYER = M7
