@@ -54,9 +54,51 @@ buffer in front of that pin. Combined with ``-spend_slack``, one pin (``rebuffer
 
 ``set_opt_config -spend_slack 1`` from the floorplan on lets placement and every setup repair give the slack
 beyond their target to area. It needed fewer hold buffers as well (1,407 after the tree against 1,710, and
-417 on global routes against 645). That variant is the bank's setting since a9010f7 (``KSE_SPEND_SLACK`` in
-``flow/kse_bank/config.mk``), and the bank that ``make final-kse_bank`` builds from it equals the trial's
-netlist (SHA-256 afff9b053db9bc99...).
+417 on global routes against 645).
+
+The bank's views and the top
+----------------------------
+
+The ``-spend_slack`` bank was landed first (a9010f7), and every level was laid out again on it. In the record
+run that followed (``make signoff SIGNOFF_FLAGS=--record``, started 02:23 UTC on 2026-12-23) the bank and the
+fabric gave SIGNOFF PASS, but the top failed two ways:
+
+- Its port-register window: the 65 output registers behind ``u_result.u_output_gate`` came 51.5 ps after the
+  mean at TT and 55.0 ps at FF, against 45.5 ps. The new bank's tree was 32 ps shorter (the clock path of
+  its slow view from 225 to 193 ps), and the top's tree, balanced against it, came out with latencies of
+  115 to 427 ps against 280 to 573 ps before. The step after the tree that moves late port registers to an
+  earlier tap (``flow/hooks/post_cts.tcl``) found no tap within 60 um that brought the group nearer.
+- rtl, equiv, structure, crossings, gatesim and power stopped in sign-off's netlist reader, and parasitics
+  failed, on ``port_clock_0_0``: that step named each of its buffers and the net behind it alike, and this
+  was the first layout on which it acted since it was written.
+
+The step now names its nets apart and may hang a group on the tap net without a buffer (cd6b5a9); that
+brought the gated group from 53.0 to 33.0 ps off on the placement estimate, and sign-off's clocks check
+passed on that top. The same top, though, failed hold by 1.6 ps on three paths from the fabric to bank S0
+(``u_fabric/fwd_flit[497]`` to ``u_bank3/fwd_flit[41]``), slew at ``load_slew7725/A`` (0.359 ns) and clock
+slew at one synchronizer (60.08 ps against 60). Rather than chase a top whose tree follows every change in
+the bank's clock path, the bank was given a change that leaves its placement and tree as they were.
+
+The bank since 69c8516
+----------------------
+
+Setup repair on global routes runs with ``-few_cells`` (``KSE_GRT_REPAIR_ARGS`` in
+``flow/kse_bank/config.mk``), and the bank then takes the routed timing ECO that the top uses
+(``tools/eco_timing.tcl``). The ECO inserted two hold buffers in front of ``wd_in[42]`` of sub-bank 2's
+upper ways and resized one cell, which took the miss from -11.8 ps to +10.4 ps in the layout tool, and
+sign-off's slack, electrical and clocks checks passed on the result. The bank's views, the tops' GDS lists
+and the bank's sign-off read the ECO's layout. The bank's placement and tree are those of release 1.1, and
+the clock path of its slow view moved by 0.3 ps (224.99 to 224.71 ps).
+
+.. table:: The bank before and after (scratch trial and the working build at 69c8516)
+
+   ===============================  =============  ==============
+   figure                           release 1.1    since 69c8516
+   ===============================  =============  ==============
+   cells (um2)                      3,677          3,603
+   utilization                      52.1%          51.7%
+   cells added by the routed ECO    none           2 hold buffers
+   ===============================  =============  ==============
 
 Not tried: a smaller slew margin on global routes, and a hold margin under 10 ps in the bank, which the flat
 timing of the top needs.
