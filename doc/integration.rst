@@ -436,14 +436,14 @@ revisions.
    ==============  ======================================  ======================================
    Level           Revision 1                              Revision 2
    ==============  ======================================  ======================================
-   ``kse_bank``    as built                                the same master, from revision 1's
+   ``kse_bank``    as built, with its timing ECO           the same master, from revision 1's
                                                            results
    ``kse_fabric``  as built                                the ECO of the stage-one allocators,
                                                            with the same outline, pins and grid
    ``kse_top``     as built, with its timing ECO           revision 1's top layout with the
                                                            revision-2 fabric and a timing round
-                                                           of its own (one buffer sized, two
-                                                           added, one cell moved)
+                                                           of its own, which found nothing to
+                                                           repair
    ==============  ======================================  ======================================
 
 The outline, pins, keep-out, supplies, clocks, resets and budgets of

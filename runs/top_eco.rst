@@ -236,3 +236,33 @@ no padding of ends that meet the margin, no ``unit_window`` flop of the intake c
 either reading of the triage. The worst setup path of the top is now ``s_axis_tuser[2]`` to ``u_intake.unit_count[0]`` at
 +11.0 ps, an input path with four BUFx2 of the hold repair (114 ps) for the port's hold budget; the worst
 flat SS path is +5.8 ps. No RTL changed.
+
+The repair on the layouts of 69c8516
+------------------------------------
+
+On the layouts of 69c8516 (the bank with the routed repair of its own, and the top's port-register step able
+to hang a group on the tree net) the top's routed repair took the top from 20,247 to 20,386 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - added
+     - masters
+   * - load_slew
+     - 74
+     - 52 BUFx2_R, 10 BUFx5_R, 9 BUFx3_R, 1 BUFx2_L
+   * - wire
+     - 39
+     - 37 BUFx12f_R, 2 BUFx5_R
+   * - hold
+     - 25
+     - 25 BUFx2_R
+   * - rebuffer
+     - 1
+     - 1 BUFx3_L
+
+and resized 25. The placement repair inserted 350 buffers in 291 nets (the log of stage 3_4). The record run
+of these layouts (``make signoff SIGNOFF_FLAGS=--record`` in the working build, from 03:33 UTC on
+2026-12-23) read setup +9.9 ps at SS, hold +5.1 ps at FF, no pin over a limit, 368.4 mW at TT and the
+port-register window at 37.5 ps of 45.5 ps (FF); flat timing gave SS setup +9.7 ps and FF hold +5.1 ps.
