@@ -210,7 +210,7 @@ grid and 1% inside each partition.
    ==============  ===========  ================
    ``kse_top``     1%           1.893% (13.2 mV)
    ``kse_bank``    1%           0.321% (2.24 mV)
-   ``kse_fabric``  1%           0.279% (1.95 mV)
+   ``kse_fabric``  1%           0.277% (1.94 mV)
    ==============  ===========  ================
 
 .. table:: Power at the typical corner (mW)
@@ -218,14 +218,14 @@ grid and 1% inside each partition.
    ===========  ======
    Part         Power
    ===========  ======
-   each bank    86.90
-   fabric       12.57
-   whole block  369.12
+   each bank    86.87
+   fabric       11.88
+   whole block  368.38
    ===========  ======
 
 The drops and powers are the figures ``ir_drop_pct``, ``ir_drop_mv`` and
-``power_mw`` of each level's sign-off run in the release run of release 1.1,
-``make signoff SIGNOFF_FLAGS=--release`` at commit 0c82f95. A bank's and the
+``power_mw`` of each level's sign-off run in the second release run of release
+1.1, ``make signoff SIGNOFF_FLAGS=--release`` at commit 97cbdfb. A bank's and the
 block's power are those of the engine bench's workload run; the fabric's is
 that of its partition bench's random-traffic run (``seed=1``), which drives it
 at full rate, and was 5.40 mW on the engine bench's workload in release 1.0.
@@ -233,7 +233,8 @@ Each bank's power includes 80.91 mW of SRAM (``macro_power_mw`` of the
 same run), which is the macros' own Liberty power plus the 32 mW that the
 specification adds for its eight ``fakeram_256x64`` (2.5 mW each) and four
 ``fakeregfile_128x64`` (3 mW each). The block's power counts each partition
-at its own run's figure (4 x 86.90 + 12.57 = 360.17 mW of the 369.12 mW; 368.91 mW in revision 2, with the fabric at 12.54 mW).
+at its own run's figure (4 x 86.87 + 11.88 = 359.36 mW of the 368.38 mW;
+368.18 mW in revision 2, with the fabric at 11.86 mW).
 
 Sign-off's check of the top feeds each partition's whole power into the top's
 grid on one row of the partition's pin nodes through its centre, while a
@@ -274,14 +275,14 @@ reference registers with their arrivals in its first lines.
    ======================  ================  ================
    Clock                   SS                FF
    ======================  ================  ================
-   ``clk`` of the block    447.8 and 516.3   284.0 and 324.6
-   ``pclk`` of the block   225.0 and 255.2   144.2 and 162.4
-   ``clk`` of a bank       235.2 and 282.0   127.6 and 151.0
+   ``clk`` of the block    423.0 and 491.5   220.9 and 254.8
+   ``pclk`` of the block   221.3 and 253.6   129.0 and 146.7
+   ``clk`` of a bank       234.9 and 282.2   128.6 and 149.8
    ``clk`` of the fabric   242.1 and 292.0   134.8 and 160.3
    ======================  ================  ================
 
 The delays are those that the functional SDCs of ``make handoff-rev1`` list,
-run in the clone of the release run of release 1.1 (commit 0c82f95) with the
+run in the clone of the second release run of release 1.1 (commit 97cbdfb) with the
 extraction guards described under Hand-off views. The shift SDCs name reference
 registers of their own, whose arrivals differ from these by up to 7.4 ps (the
 fabric's ``clk`` at SS).
@@ -289,8 +290,8 @@ fabric's ``clk`` at SS).
 Every register on a port path is clocked within 5% of the period of the mean
 arrival, at every corner. That is 45.45 ps for ``clk`` in the functional mode
 and 500 ps for ``pclk`` and for both clocks in shift. The top's sign-off run
-in the release run of release 1.1 gives 20.9 ps for ``clk`` at SS as its largest
-offset, in both revisions. A chip whose tree meets the block's insertion delay therefore
+in the second release run of release 1.1 gives 37.5 ps for ``clk`` at FF as its
+largest offset, in both revisions. A chip whose tree meets the block's insertion delay therefore
 sees each port register within that window of it.
 
 Resets

@@ -720,6 +720,166 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - bank trial, ``-few_cells`` on global routes (scratch, slack and electrical only)
+     - 2e7cb14
+     - kse_bank
+     - GDS, sign-off --only
+     - +20.9
+     - 0
+     - -12.0
+     - \-
+     - \-
+     - 51.7%
+   * - bank trial, ``-spend_slack`` (scratch, slack and electrical only)
+     - 2e7cb14
+     - kse_bank
+     - GDS, sign-off --only
+     - +25.6
+     - 0
+     - +10.3
+     - \-
+     - \-
+     - 51.7%
+   * - bank trial, both (scratch; slew fails at one pin)
+     - 2e7cb14
+     - kse_bank
+     - GDS, sign-off --only
+     - +21.5
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 51.7%
+   * - record run on the ``-spend_slack`` bank, stopped (SIGNOFF FAIL: clocks, parasitics and the netlist checks)
+     - a9010f7
+     - kse_top
+     - GDS, sign-off
+     - +20.7
+     - 0
+     - +4.2
+     - \-
+     - 0
+     - \-
+   * - top with the gated group on the tree net (scratch; hold, slew and clock slew fail)
+     - a9010f7
+     - kse_top
+     - GDS, sign-off --only
+     - +11.9
+     - 0
+     - -1.6
+     - \-
+     - \-
+     - \-
+   * - bank with ``-few_cells`` and its routed ECO (scratch, slack, electrical and clocks only)
+     - 69c8516
+     - kse_bank
+     - GDS, sign-off --only
+     - +20.9
+     - 0
+     - +10.8
+     - \-
+     - \-
+     - 51.7%
+   * - record run (SIGNOFF PASS)
+     - 69c8516
+     - kse_bank
+     - GDS, sign-off
+     - +20.9
+     - 0
+     - +10.8
+     - \-
+     - 0
+     - 51.7%
+   * - record run (SIGNOFF PASS)
+     - 69c8516
+     - kse_fabric
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - \-
+   * - record run (SIGNOFF OPEN: ir)
+     - 69c8516
+     - kse_top
+     - GDS, sign-off
+     - +9.9
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - \-
+   * - record run (SIGNOFF PASS)
+     - 69c8516
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +9.5
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - \-
+   * - record run (SIGNOFF OPEN: frozen, goals, ir)
+     - 69c8516
+     - kse_top-rev2
+     - GDS, sign-off
+     - +9.9
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - \-
+   * - second release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 97cbdfb
+     - kse_bank
+     - GDS, sign-off
+     - +20.9
+     - 0
+     - +10.8
+     - \-
+     - 0
+     - 51.7%
+   * - second release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 97cbdfb
+     - kse_fabric
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - \-
+   * - second release run of release 1.1, whole sign-off at the release bars (SIGNOFF FAIL: ir, tool: row)
+     - 97cbdfb
+     - kse_top
+     - GDS, sign-off
+     - +9.9
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - \-
+   * - second release run of release 1.1, whole sign-off at the release bars (SIGNOFF PASS)
+     - 97cbdfb
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +9.5
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - \-
+   * - second release run of release 1.1, whole sign-off at the release bars (SIGNOFF FAIL: ir, frozen, goals, tool: rows)
+     - 97cbdfb
+     - kse_top-rev2
+     - GDS, sign-off
+     - +9.9
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

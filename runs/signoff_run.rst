@@ -500,3 +500,74 @@ Own checks: latency, four-state reset, scan shift, flat timing (SS setup +5.8 ps
 grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the fabric's and the top's floorplan checks,
 channels, SLVT, the don't-use checks and the bad cases passed; the bank's utilization failed at 52.1% against
 52%. The hand-off built 33 views of each revision, and no SPEF net lost its ``*CONN``.
+
+The record run of the layouts of 69c8516
+----------------------------------------
+
+The bank was laid out again to bring its utilization under 52% (``runs/bank_area.rst``), the fabric's partition
+bench gained the checks that catch mutants 22 and 109 (b1c8642), and the top's port-register step was mended
+(cd6b5a9). A first record run on the bank that spent slack on area (started 02:23 UTC) was stopped during the
+revision-2 top's run: the bank and the fabric passed, but the top failed its port-register window and, on a
+name clash of that step, rtl, equiv, structure, crossings, gatesim, power and parasitics. On the layouts of
+69c8516, ``make signoff SIGNOFF_FLAGS=--record`` ran in the working build from 03:33 to 05:14 UTC (1 h 41 min,
+beside a CI run and scratch sign-off runs) and wrote every level's figures into ``runs/signoff.csv``
+(4bff9a0).
+
+.. table:: Verdicts of the record run (layouts of 69c8516)
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed or open
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +20.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +22.0       +8.4        0.27%
+   ``kse_top``          SIGNOFF OPEN   +9.9        +5.1        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +9.5        +9.9        0.27%
+   ``kse_top-rev2``     SIGNOFF OPEN   +9.9        +5.1        1.89%             frozen, goals, ir (``tool:`` rows)
+   ===================  =============  ==========  ==========  ================  ==================================
+
+Both fabric revisions caught 30 of 30 mutants and 20 of 20 in control. The fabric's power on its bench's
+``seed=1`` run fell from 12.57 to 11.88 mW, because the run now spends about a fifth of its cycles in the
+quiet directed phases. The revision-2 top's timing round again found nothing to repair, and sign-off's frozen
+check stopped as before ("frozen.start is the final layout itself"), so the ``tool:`` rows stand. The IR rows
+gave 1.8417% and 1.8923%, as before.
+
+Every own check passed: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains, flat
+timing SS setup +9.7 ps and FF hold +5.1 ps (``make check-flat-timing-rev2`` afterwards: the same), the top
+grid's IR drop 0.814% and 0.770% with sums per rail of 1.134% and 1.077%, the bank's utilization 51.7% and the
+fabric's 48.5% of its core less the keep-out, outlines, pins, keep-outs, scan chains, channels of 3.78 to
+11.88 um, SLVT 0%, no cell of the don't-use list at any level of either revision, the same-layout stand-in,
+and each bad case failing as it must.
+
+The second release run of release 1.1
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of 97cbdfb beside the locked files, with an empty
+build folder, an empty home and a bare environment, from 05:14 to 06:47 UTC on 2026-12-23 (1 h 33 min). While its
+sign-off runs went on, ``make routed-pictures-*``, ``make handoff-rev1`` (05:25 to 05:46) and ``make
+handoff-rev2`` (05:59 to 06:23) ran in the same clone on its layouts.
+
+.. table:: Verdicts of the second release run of release 1.1 (commit 97cbdfb), release bars
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +20.9       +10.8       0.31%
+   ``kse_fabric``       SIGNOFF PASS   +22.0       +8.4        0.27%
+   ``kse_top``          SIGNOFF FAIL   +9.9        +5.1        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +9.5        +9.9        0.27%
+   ``kse_top-rev2``     SIGNOFF FAIL   +9.9        +5.1        1.89%             ir, frozen, goals (``tool:`` rows)
+   ===================  =============  ==========  ==========  ================  ==================================
+
+Record passed at every level, and levels passed at both tops. The revision-2 top's frozen check stopped with
+"frozen.start is the final layout itself", and its goals check passed its throughput and die-area goals and
+could not measure ``cells_moved`` and ``cells_added``. ``make layout-checks-rev2`` found the two tops' DEFs
+equal and no cell of the don't-use list in either revision-2 level.
+
+Every level's ``6_final.v`` of both revisions equals, by SHA-256, the one built in the working build for the
+record run (first 16 digits: bank 481ce0de9924775d, fabric af8db87bec4a6b84, top 39ef07a28db63af6, revision-2 fabric 4c3b2958764c6594; the revision-2 top's equals revision 1's).
+
+Own checks: latency 12 cycles, four-state reset, scan shift, flat timing (SS setup +9.7 ps, FF hold +5.1 ps),
+the top grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the floorplan checks of every level with
+the bank at 51.7% and the fabric at 48.5% of its core less the keep-out, channels, SLVT, the don't-use checks
+and the bad cases all passed. The hand-off built 33 views of each revision, and no SPEF net lost its
+``*CONN``.

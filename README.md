@@ -10,68 +10,68 @@ identical bank partitions (`kse_bank`), with 48 SRAM macros.
 ![Routed top level: the west strip of intake and lanes, banks N0 and S0 around the fabric with the monitor keep-out, banks N1 and S1 in the east column, and the north strip with the tag tracker and result output](doc/kse_top_routed.png)
 
 The picture is the routed top after its timing ECO (`make routed-pictures-kse_top` in the clone of the
-release-1.1 run, commit 0c82f95): the partitions as their abstracts, the keep-out inside the fabric, reads and APB
+second release run of release 1.1, commit 97cbdfb): the partitions as their abstracts, the keep-out inside the fabric, reads and APB
 on the west edge and scores on the north edge. `doc/kse_bank_routed.png` and `doc/kse_fabric_routed.png` show
 the partitions from the same run.
 
 ## Targets and results
 
 Every routed figure comes from one run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-0c82f95 with an empty build folder and an empty home (run record `runs/signoff_run.rst`, section The release run
-of release 1.1), unless the row names another run. It built every level of both revisions, ran one whole
+97cbdfb with an empty build folder and an empty home (run record `runs/signoff_run.rst`, section The second
+release run of release 1.1), unless the row names another run. It built every level of both revisions, ran one whole
 sign-off of each level with the release bars, under which an open item fails and every figure must lie within
 2% of `runs/signoff.csv`, and the project's own checks. Where revision 2 differs, its figure follows the
 revision-1 figure after a slash.
 
 | target | specification | measured (revision 1 / revision 2) | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +25.6 ps; fabric +22.0 / +9.5 ps; top +11.0 / +11.0 ps | sign-off |
-| hold at FF, uncertainty 8 ps | slack at least 0 | bank +10.0 ps; fabric +8.4 / +9.9 ps; top +4.9 / +4.9 ps | sign-off |
+| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +20.9 ps; fabric +22.0 / +9.5 ps; top +9.9 / +9.9 ps | sign-off |
+| hold at FF, uncertainty 8 ps | slack at least 0 | bank +10.8 ps; fabric +8.4 / +9.9 ps; top +5.1 / +5.1 ps | sign-off |
 | shift mode, 10 ns | slack at least 0 | met in every level's sign-off | sign-off |
-| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | SS func setup +5.8 / +5.8 ps, FF hold +4.9 / +4.9 ps, shift +3,972.4 ps setup and +4.9 ps hold | `make check-flat-timing` in the release run; `make check-flat-timing-rev2` on the revision-2 runs of the record run |
+| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | SS func setup +9.7 / +9.7 ps, FF hold +5.1 / +5.1 ps, shift +4,196.5 ps setup and +5.1 ps hold | `make check-flat-timing` in the release run; `make check-flat-timing-rev2` on the revision-2 runs of the record run of the layouts of 69c8516 |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc and constrained checks pass at every level | sign-off |
-| port-register window at the top | within 45.5 ps of the mean | 20.9 ps at SS, 19.6 ps at FF, in both revisions | sign-off's clocks check |
+| port-register window at the top | within 45.5 ps of the mean | 22.4 ps at SS, 34.4 ps at TT, 37.5 ps at FF, in both revisions | sign-off's clocks check |
 | throughput | 11 k-mers a cycle sustained | 11.58 / 11.39 in the bench's workload, every read from a target; model 11.60 / 11.57 | sign-off's bench; `make throughput` at db31075 |
 | final k-mer beside a hot bank (revision 2) | within the test's bound of 4 cycles | 14 / 2 cycles late at worst | `+test=hot_bank`; revision 1 by hand |
 | latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` |
 | SLVT | at most 25% of cells | 0% at every level | `make layout-checks` |
 | cells of the flow's don't-use list | none added by a layout step | none at any level of either revision | `make layout-checks`, `make layout-checks-rev2` |
-| utilization | bank 52%, fabric 50% of the core less the keep-out | **bank 52.1% (over)**, fabric 48.5% (46.7% of the whole core); revision-2 fabric 47.1% of the whole core | sign-off's `utilisation_pct`; `make layout-checks` |
+| utilization | bank 52%, fabric 50% of the core less the keep-out | bank 51.7%, fabric 48.5% (46.7% of the whole core); revision-2 fabric 47.1% of the whole core | sign-off's `utilisation_pct`; `make layout-checks` |
 | die area | bank at most 20,550 um2, fabric 11,330, top 118,500 | bank 20,458, fabric 11,271, top 117,323 (both revisions) | sign-off's goals |
 | channels between partitions | at most 12 um | 3.78 to 11.88 um | `make layout-checks` |
 | layers | banks M1-M5, fabric M1-M6, top M7 | every level within its own (routing checks pass) | sign-off |
 | static IR drop | 2% per rail, 1% per level | bank 0.32%, fabric 0.28% / 0.28%; top 0.81% VDD and 0.77% VSS by the project's own check (`make check-top-grid-ir`), which puts each partition's current where the partition draws it, and 1.84% and 1.89% as sign-off models it (open, see Status); added per rail 1.13% and 1.08% with the project's figure | sign-off; `make checks` |
-| power at TT | | bank 86.9 mW on the engine bench's workload; fabric 12.57 / 12.54 mW on its partition bench's `seed=1` run (5.40 / 5.44 mW on the engine bench's workload in release 1.0); top 369.1 / 368.9 mW with the partitions | sign-off's power |
-| cells | about 116,000 | 118,321 / 118,404 logic cells over all levels (sign-off's `all_levels_cells`); placed: top 20,169, fabric 32,386 / 32,726, bank 24,922 | sign-off |
-| the top's routed repair | the last violations only | 187 cells added (90 wire repeaters, 83 slew buffers, 10 hold buffers, 4 max-length buffers), 35 resized (`runs/top_eco.rst`) | `scripts/eco_cells.py` on the working build's layouts, which equal the release run's netlist for netlist |
+| power at TT | | bank 86.9 mW on the engine bench's workload; fabric 11.88 / 11.86 mW on its partition bench's `seed=1` run (5.40 / 5.44 mW on the engine bench's workload in release 1.0); top 368.4 / 368.2 mW with the partitions | sign-off's power |
+| cells | about 116,000 | 118,321 / 118,404 logic cells over all levels (sign-off's `all_levels_cells`); placed: top 20,381, fabric 32,386 / 32,726, bank 24,352 | sign-off |
+| the routed repairs | the last violations only | top: 139 cells added (74 slew buffers, 39 wire repeaters, 25 hold buffers, 1 rebuffer), 25 resized; bank: 2 hold buffers added, 1 resized (`runs/top_eco.rst`, `runs/bank_area.rst`) | `scripts/eco_cells.py` on the working build's layouts, which equal the release run's netlist for netlist |
 | ECO rule (revision 2) | at most 200 existing cells moved a level | fabric 78 moved, 480 added, 140 removed, 251 resized; top unchanged (its timing round found nothing to repair) | sign-off's goals; the top by `make layout-checks-rev2` |
 | scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops | `make check-scan-LEVEL` |
 | four-state reset | no unknown control output | 17 control ports known; every branch of the reset tree 0 before the first clock edge | `make check-reset-x` |
-| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19 (one more in control proved equivalent); fabric 29 and 19 / 30 and 20, by its partition bench alone; top 29 and 20 (one more of each proved equivalent) / 27 and 20 (one more in control proved equivalent) | sign-off, release bars (the main bench only) |
+| mutants | 26 of 30, 14 of 20 in control | bank 28 and 19 (one more in control proved equivalent); fabric 30 and 20 / 30 and 20, by its partition bench alone; top 29 and 20 (one more of each proved equivalent) / 27 and 20 (one more in control proved equivalent) | sign-off, release bars (the main bench only) |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
 | DRC and LVS | no class beyond a stock block's | clean at every level (the top's deck on sampled windows); LVS by tracing metal and vias to the cells' pins | sign-off |
 
 ## Status
 
-Not signed off at every level. The release run of release 1.1 (`make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of 0c82f95, 00:09 to 01:34 on 2026-12-23 UTC) gave these verdicts, each a whole run with the release bars:
+Not signed off at every level. The second release run of release 1.1 (`make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of 97cbdfb, 05:14 to 06:47 UTC on 2026-12-23) gave these verdicts, each a whole run with the release bars:
 
 | level | verdict | failed | setup / hold (ps) | IR drop by sign-off |
 |---|---|---|---|---|
-| `kse_bank` (both revisions) | SIGNOFF PASS | | +25.6 / +10.0 | 0.32% |
+| `kse_bank` (both revisions) | SIGNOFF PASS | | +20.9 / +10.8 | 0.32% |
 | `kse_fabric` | SIGNOFF PASS | | +22.0 / +8.4 | 0.28% |
-| `kse_top` | SIGNOFF FAIL | ir (`tool:` row) | +11.0 / +4.9 | 1.84% VDD, 1.89% VSS |
+| `kse_top` | SIGNOFF FAIL | ir (`tool:` row) | +9.9 / +5.1 | 1.84% VDD, 1.89% VSS |
 | `kse_fabric-rev2` | SIGNOFF PASS | | +9.5 / +9.9 | 0.28% |
-| `kse_top-rev2` | SIGNOFF FAIL | ir, frozen, goals (`tool:` rows) | +11.0 / +4.9 | 1.84% VDD, 1.89% VSS |
+| `kse_top-rev2` | SIGNOFF FAIL | ir, frozen, goals (`tool:` rows) | +9.9 / +5.1 | 1.84% VDD, 1.89% VSS |
 
 Every other check of every level passed, DRC, LVS, equivalence, crossings, gatesim, clocks, electrical,
-levels and record among them; the revision-2 fabric's frozen check passed with its generated except list.
-The layouts equal, netlist for netlist, those of the record run in the working build. Of the project's own
-checks, all passed but one: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains,
-flat timing SS setup +5.8 ps and FF hold +4.9 ps, the top grid's IR drop 0.814% and 0.770% with sums per rail
-of 1.134% and 1.077%, outlines, the fabric's utilization, keep-outs, pins, channels, SLVT, the don't-use check
-at every level of both revisions and the same-layout stand-in, each bad case failing as it must. The bank's
-utilization failed, 52.1% against 52% (below). The hand-off views of both revisions were built from this run's
+mutants, levels and record among them; the revision-2 fabric's frozen check passed with its generated except
+list. The layouts equal, netlist for netlist, those of the record run in the working build. All of the
+project's own checks passed: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains,
+flat timing SS setup +9.7 ps and FF hold +5.1 ps, the top grid's IR drop 0.814% and 0.770% with sums per rail
+of 1.134% and 1.077%, outlines, utilization (bank 51.7%, fabric 48.5% of its core less the keep-out),
+keep-outs, pins, channels, SLVT, the don't-use check at every level of both revisions and the same-layout
+stand-in, each bad case failing as it must. The hand-off views of both revisions were built from this run's
 layouts in its clone (`make handoff-rev1` and `make handoff-rev2`, 33 views each, no SPEF net with an empty
 `*CONN`).
 
@@ -82,45 +82,47 @@ What fails, and why:
   The project's own analysis of the top's grid, with each partition's current where the partition draws it,
   gives 0.81% and 0.77% (`make check-top-grid-ir`), and that stands in under the `tool:` rows `kse_top*:ir`
   and `ir_sum` in `signoff/pending`. At a release an open item fails. Tried again with signoff 1.6d in the
-  record run of release 1.1: the same figures, and still one node a partition at its centre.
-- `kse_top-rev2`, frozen and goals: on release 1.1's layouts the revision-2 top's timing round found nothing
-  to repair, so its DEF equals revision 1's, and sign-off's frozen check stops with "frozen.start is the
-  final layout itself" and measures no `cells_moved` or `cells_added` for the ECO goals. These are `tool:`
-  rows; `scripts/check_same_layout.py` in `make layout-checks-rev2` stands in and finds the two layouts equal.
-  The `tool:` row on goals also covers the revision-2 top's throughput and die-area goals, which passed in
-  the record run and the release run.
-- Own check, bank utilization: 52.1% against the specification's 52% (`make layout-checks`). Release 1.0's
-  bank had 51.6%, with 893 cells at the barred xp33 and xp67 sizes that the stock floorplan step's repair put
-  in. With the don't-use list applied from the floorplan on, the bank's cell area came out 102 um2 larger
-  (3,676.7 um2 against 3,574.6), nearly all of it buffers of the repairs after the tree and after global
-  routing, which vary from layout to layout. Not mended in this release: the stock power recovery stops
-  under two corners (STA-0103), the layout tool's power recovery saved no area, and padding no hold end that
-  meets its margin saved 8 um2, which is not enough.
+  record run of this release: the same figures, and still one node a partition at its centre.
+- `kse_top-rev2`, frozen and goals: the revision-2 top's timing round found nothing to repair on these
+  layouts either, so its DEF equals revision 1's, and sign-off's frozen check stops with "frozen.start is the
+  final layout itself" and measures no `cells_moved` or `cells_added` for the ECO goals. Tried again in the
+  record run: the same. These are `tool:` rows; `scripts/check_same_layout.py` in `make layout-checks-rev2`
+  stands in and finds the two layouts equal. The `tool:` row on goals also covers the revision-2 top's
+  throughput and die-area goals, which passed in the record run and the release run.
 
 ## Release 1.1
 
-Release 1.1 is commit 0c82f95. It changes, from release 1.0:
+Release 1.1 is commit 97cbdfb. It was first declared at 0c82f95, whose release run left the bank's utilization
+at 52.1% against 52% and two mutants of the revision-1 fabric alive; the second release run closes both. From
+release 1.0 it changes:
 
 - The fabric's main bench, in both revisions, is its partition bench (specification, section Verification,
   Benches of each level). The engine bench caught 25 of the revision-2 fabric's 30 mutants, where a release
-  needs 26; the partition bench catches 30 and 20 in revision 2, and 29 and 19 in revision 1. The fabric's
-  power now comes from the partition bench's `seed=1` run, which drives the fabric at full rate: 12.57 mW,
-  against 5.40 mW on the engine bench's workload.
+  needs 26. The partition bench now also checks at the ports that each stage-one router grants a maximal
+  matching, sends a lone flit on every input and output after reset, and counts the flits each output sends
+  on its credits alone, before and after a reset; it catches 30 of 30 and 20 of 20 in both revisions. The
+  fabric's power comes from the partition bench's `seed=1` run, which drives the fabric at full rate: 11.88
+  mW, against 5.40 mW on the engine bench's workload.
 - The flow's don't-use list holds at every layout step: from the floorplan on (`tools/pnr_settings.tcl`;
   the stock floorplan step's repair had put 893 and 903 barred cells into the bank and the fabric) and in the
-  top's routed repair. `make layout-checks` checks each level's final layout against it.
-- The top's routed repair (`tools/eco_timing.tcl`) adds 187 cells, against 5,391 in release 1.0, of which
+  routed repairs. `make layout-checks` checks each level's final layout against it.
+- The top's routed repair (`tools/eco_timing.tcl`) adds 139 cells, against 5,391 in release 1.0, of which
   5,020 were delay cells on shift paths that needed none. Its hold margin came from the difference between
   the repair's extraction, which gives vias no resistance, and sign-off's, which gives each cut the
   platform's value; the margin (6 ps) now covers that difference on the endpoints that the repair can reach,
   and ends that meet it get no padding (`make triage-kse_top` measures it). Nets that cross a bank are
   buffered for slew at placement, with 30% in hand, where the strips and channels still have rows
   (`runs/top_eco.rst`).
-- The top's worst setup path went from +0.8 ps to +11.0 ps and flat SS setup from +0.5 ps to +5.8 ps. The old
-  worst path, `u_intake.unit_first` to `u_intake.unit_window[29]`, carried four delay cells (225 ps) of the
-  old hold repair; now no `unit_window` flop comes within 40 ps of setup. The worst path is an input path,
-  `s_axis_tuser[2]` to `u_intake.unit_count[0]`. The port-register window went from 40.1 ps to 20.9 ps of 45.5 ps. Hold at the top went from +13.8 ps
-  to +4.9 ps, the margin that the repair now aims for less the extraction difference.
+- The bank's setup repair on global routes changes only the cells of failing paths, and the bank takes the
+  same routed repair as the top, which adds two hold buffers. Its cells went from 3,677 to 3,603 um2, 51.7%
+  of its core, with its placement and clock tree unchanged (`runs/bank_area.rst`).
+- The step after the top's clock tree that moves port registers nearer the mean arrival names its nets apart
+  from its buffers, which sign-off's netlist reader needs, and may hang a group on the tree net itself. The
+  65 output registers behind `u_result`'s clock gate go from 36.4 to 20.5 ps off the mean on this layout.
+- The top's worst setup path went from +0.8 ps to +9.9 ps and flat SS setup from +0.5 ps to +9.7 ps. The
+  old worst path, `u_intake.unit_first` to `u_intake.unit_window[29]`, carried four delay cells (225 ps) of
+  the old hold repair. Hold at the top went from +13.8 ps to +5.1 ps, the margin that the repair now aims
+  for less the extraction difference.
 - Revision 2 follows: the revision-2 fabric's ECO moves 78 cells of the new fabric (within 200), and its
   frozen except list is generated from the two layouts (`eco/rev2_except.py`, `make rev2-except`).
 - `README.md` and `scripts/port_arrivals.tcl` name no installed tool outside `tools/`.
@@ -129,12 +131,11 @@ Open in release 1.1:
 
 - The top's IR drop as sign-off models it, under its `tool:` rows, and the revision-2 top's frozen and goals
   rows (above).
-- The bank's utilization, 52.1% against 52% (above).
-- Thin margins: hold at the top +4.9 ps at FF, in the flat run too; the routed repair reads hold up to 4.7 ps
-  better than sign-off on shift paths, and the extraction difference cannot be mended in the layout tool.
-- The revision-1 fabric's partition bench leaves two mutants alive (29 of 30 and 19 of 20): 22, the
-  `row_free` term of the allocator's array grant at router 1 stuck at 0, and 109, the reset value of the
-  allocator's credit counters at router 1 stuck at 0. Both are within the bars and have no better test yet.
+- Thin margins: hold at the top +5.1 ps at FF, in the flat run too; the routed repair reads hold up to 4.7 ps
+  better than sign-off on shift paths, and the extraction difference cannot be mended in the layout tool. The
+  port-register window is 37.5 ps of 45.5 ps at FF.
+- The top's clock tree follows the partitions' clock paths closely: a bank whose tree came out 32 ps
+  shorter moved the top's port registers out of their window (`runs/bank_area.rst`).
 - Slew on the nets that cross a bank: sign-off reads their far pins up to a fifth slower than the repairs,
   through the vias of the router's steps between M6 and M7; placement now keeps 30% in hand for them.
 
@@ -181,7 +182,7 @@ level, and the don't-use check on its bad case.
 their views, then the top and its timing ECO while the partitions' whole sign-off runs go on, the top's whole
 run while the revision-2 fabric is patched and the revision-2 top assembled, the project's own checks (`make
 checks layout-checks`), the whole runs of the two revision-2 levels, and `make layout-checks-rev2`. It runs
-outside CI, and took 1 h 24 min in the release run of release 1.1. `make signoff SIGNOFF_FLAGS=--release` gives every whole run the release bars. `make
+outside CI, and took 1 h 33 min in the second release run of release 1.1. `make signoff SIGNOFF_FLAGS=--release` gives every whole run the release bars. `make
 check-flat-timing-rev2` times revision 2 flat from its whole runs. `make handoff`
 writes the views that chip integration takes for both revisions (`doc/integration.rst`). `make help` lists the
 other targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, eco-rev2-kse_fabric,
