@@ -10,7 +10,8 @@ include model/model.mk
 include tests/tests.mk
 include eco/rev2.mk
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks layout-checks-rev2 check-dont-use-case check-same-layout-case help
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff layout-checks layout-checks-rev2 check-dont-use-case check-same-layout-case \
+  check-spares-case help
 all: help
 
 help:
@@ -73,7 +74,7 @@ ci-floorplan: ci-flow
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(KSE_EARLY_kse_bank)
 
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case
+	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case check-spares-case
 
 # Layout checks of the project's own, on each level's latest layout. Every check runs, and the target fails
 # if any of them failed.
@@ -93,13 +94,22 @@ layout-checks:
 	python3 scripts/check_channels.py --def $(call KSE_LAYOUT_DEF,kse_top) $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef)) \
 	  || status=1; \
 	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(call KSE_LAYOUT_DEF,$(level))) || status=1; \
+	$(foreach level,kse_bank kse_fabric,openroad -python -no_splash -exit scripts/check_spares.py --level $(level) \
+	  --def $(call KSE_LAYOUT_DEF,$(level)) || status=1;) \
+	openroad -python -no_splash -exit scripts/check_spares.py --level kse_top --def $(call KSE_LAYOUT_DEF,kse_top) \
+	  $(foreach lef,$(KSE_ABSTRACTS),--lef $(lef)) || status=1; \
+	$(MAKE) --no-print-directory check-spares-case || status=1; \
 	$(foreach level,$(LEVELS),python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' \
 	  --def $(call KSE_LAYOUT_DEF,$(level)) --synth build/$(level)/synth/$(level).v || status=1;) \
 	$(MAKE) --no-print-directory check-dont-use-case || status=1; \
 	exit $$status
 
-# Revision 2's layouts, once they are built: the patched fabric keeps cells of both syntheses
+# Revision 2's layouts, once they are built: the patched fabric keeps cells of both syntheses, and both levels
+# keep their spares in place and unconnected
 layout-checks-rev2:
+	openroad -python -no_splash -exit scripts/check_spares.py --level kse_fabric --def $(kse_rev2_results)/6_final.def
+	openroad -python -no_splash -exit scripts/check_spares.py --level kse_top --def $(kse_rev2_top_results)/6_final.def \
+	  $(foreach lef,$(KSE_REV2_TOP_LEFS),--lef $(lef))
 	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def $(kse_rev2_results)/6_final.def \
 	  --synth build/kse_fabric/synth/kse_fabric.v --synth build/rev2/kse_fabric/synth/kse_fabric.v
 	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def $(kse_rev2_top_results)/6_final.def \
@@ -112,6 +122,19 @@ layout-checks-rev2:
 check-same-layout-case:
 	python3 scripts/check_same_layout.py --start tests/cases/same_layout/start.def --final tests/cases/same_layout/moved.def; \
 	  test $$? -eq 1 && echo "the same-layout check failed on this case, as it must"
+
+# The spare-cell check on a plan of one cluster: a layout that keeps to it passes, and one that breaks each item
+# fails on each (tests/cases/spares, written by its make_cases.py). It passes only when both do so.
+KSE_SPARE_CASE_ITEMS := clusters regions 'inputs tied' 'outputs open' 'keep-out and halos' count
+check-spares-case:
+	mkdir -p build
+	openroad -python -no_splash -exit scripts/check_spares.py --plan tests/cases/spares/plan.json \
+	  --def tests/cases/spares/good.def
+	openroad -python -no_splash -exit scripts/check_spares.py --plan tests/cases/spares/plan.json \
+	  --def tests/cases/spares/bad.def > build/check_spares_case.log; status=$$?; cat build/check_spares_case.log; \
+	  test $$status -eq 1 && for item in $(KSE_SPARE_CASE_ITEMS); do \
+	    grep -q "^FAIL $$item:" build/check_spares_case.log || { echo "no FAIL on $$item"; exit 1; }; \
+	  done && echo "the spare-cell check failed on every item of the bad case, as it must"
 
 # Bad input: a layout with a delay cell that synthesis never chose. It passes only when the check fails on it.
 check-dont-use-case:

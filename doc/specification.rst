@@ -1030,6 +1030,114 @@ every later case must give them exactly.
    flits for other outputs (each buffer entry)
    ==================================================  ====================================================
 
+ECO provisions
+==============
+
+Every level holds spare cells, so that a late fix can be made in metal alone
+once the base layers are fixed. The spares are a part of the layout, not of
+the logic: the RTL and the synthesized netlists do not hold them.
+
+.. table:: One spare cluster
+
+   ===============  =====  =========================================================
+   Cells            Count  Why
+   ===============  =====  =========================================================
+   ``BUFx2``        2      hold and slew fixes, the most common repair in this design
+                           (the top's routed repair and the bank's hold buffers in
+                           front of a macro input)
+   ``INVx2``        2      polarity, and the select of a mux with ``AO22x1``
+   ``NAND2x1``      2      qualifying a valid, an enable or a grant
+   ``NOR2x1``       2      the same in the other polarity
+   ``AOI21x1``,     1 + 1  an and-or term in one stage, such as a qualified request
+   ``OAI21x1``             of an allocator, whose credit rule is such a term
+   ``XOR2x1``       1      a key compare, hash or parity bit
+   ``AO22x1``       1      a two-input mux with one of the inverters; the kit has
+                           no mux cell, and the revision-2 change is a mux select
+   ``SDFHx1``       1      one more register bit, as a scan flop so that it can be
+                           put on a chain
+   ``TIELOx1``,     1 + 1  the cluster's own ties
+   ``TIEHIx1``
+   ===============  =====  =========================================================
+
+All spares are RVT, since SLVT stays at 0%, and none is of an ``xp`` size,
+which the flow does not use. A cluster is 15 cells and 1.604 um2. The inputs
+of the NAND2, NOR2 and AOI21 cells go to the high tie and all other inputs to
+the low tie, so that each tie carries about half of the cluster's 27 inputs
+and a fix finds both constants in the cluster. Every output is left open.
+
+The flop's clock pin is on the clock of the unit beside which it stands, and
+the tree builder gives it a leaf like any other flop. A metal-only change
+cannot build a clock leaf, so a flop with a tied clock could not be used
+without one; on the tree it costs one clock pin of load. Its D, SI and SE pins
+are tied low, so it holds 0 after the first edge. The design's flops have no
+reset pin (the reset is synchronous, through logic), so a fix that needs reset
+takes it through a spare gate on D. The spare flops stand outside the scan
+chains: the flops are stitched first, and the spares go in after. A fix that
+uses one can thread it into the chain beside it.
+
+The spare gates, the ties and the tie nets are dont_touch from the moment
+they go in, so that no repair uses or removes them. The flops are left free
+until the tree is built, because the tree builder stops on a dont_touch sink,
+and are dont_touch from the step after the tree. Each cell is named
+``spare_<level>_<cluster>_<cell><n>``, with ``bank``, ``fabric`` and ``top``
+for the levels, and the ties end in ``_tielo`` and ``_tiehi``, so that
+``spare_bank_*`` finds every spare of a bank.
+
+.. table:: Spare clusters by level
+
+   ==============  ========================================================  ========  =====  ========
+   Level           Beside                                                    Clusters  Cells  um2
+   ==============  ========================================================  ========  =====  ========
+   ``kse_bank``    each sub-bank's lookup (``u_lookup``) and counter logic   13        195    20.85
+                   (``u_counter``), 8; the stage-two router's allocator, 1,
+                   and each of its input buffers, 4
+   ``kse_fabric``  each stage-one router's allocator, 2 a router, 8; each    24        360    38.49
+                   of its input buffers, 16
+   ``kse_top``     in the west strip the intake, 1, and each lane, 16; the   23        345    36.89
+                   APB side, 1, and the configuration, 1, where placement
+                   puts them; in the north strip the tag tracker, 2, and
+                   the result unit, 2
+   ==============  ========================================================  ========  =====  ========
+
+The cell counts above include the ties, two a cluster. A unit is the placed
+cells whose names begin with its instance path, and a cluster stands at the
+median place of its unit's cells, a second cluster of one unit 4.32 um above
+the first. The placer puts the APB side in the gap between the columns and
+the configuration registers in the channel between banks N1 and S1, and
+their clusters follow them there; the APB side's flop is on ``pclk``, every
+other spare flop on ``clk``. No spare stands in the monitor keep-out or within 2 um of a macro
+or partition, since the rows are cut there.
+
+Spares count as cells in utilization, and the outlines, partition pins and
+the top's floorplan do not change. The count is what each level's room under
+its limit allows, taken from the routed layouts of release 1.1 less a
+reserve:
+
+.. table:: Room for spares
+
+   ==============  ==========  =====================================================  ======
+   Level           Room (um2)  Reserve (um2)                                          Spares
+   ==============  ==========  =====================================================  ======
+   ``kse_bank``    51.7        30, for the spread of the repairs                      20.85
+   ``kse_fabric``  157.9       116.3: 40.3 for the revision-2 patch, 51 by which the  38.49
+                               logic grew with a first plan of 40 clusters, 25 for
+                               the spread
+   ==============  ==========  =====================================================  ======
+
+The bank's room fits 13 clusters and no more. The top has no utilization
+limit, and its strips were sized for 45% at placement. ``flow/floorplan``
+holds the plan, and a flow step after global placement puts the clusters in
+by query, from the placed cells of each unit. The layout checks hold each
+level's final layout, in both revisions, to the plan: the clusters by master
+and region, every input tied, every output unloaded, and none in a keep-out or
+halo.
+
+Revision 2's patch does not use the spares. It is a change of all layers that
+places new cells under its frozen table, its rule of at most 200 moved cells
+and its equivalence proof, and the spares are left for a metal-only change
+after it. The timing rounds of both revisions size cells and add buffers, and
+leave the spares as they are.
+
 Verification
 ============
 

@@ -40,10 +40,11 @@ export PRE_FLOORPLAN_TCL = $(KSE_ROOT)/flow/hooks/keep.tcl
 export POST_FLOORPLAN_TCL = $(KSE_ROOT)/flow/hooks/scan_swap.tcl
 
 # Placement
-# Scan chains are stitched by place once global placement has spread the flops.
+# Scan chains are stitched by place once global placement has spread the flops, and the spare clusters then
+# go in beside their units.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(KSE_ROOT)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(KSE_ROOT)/flow/hooks/global_place.tcl
 
 # Clock tree
 # Port budgets count from the tree's mean arrival, so timing repair waits until the SDC has been

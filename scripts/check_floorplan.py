@@ -333,12 +333,16 @@ def chain_ends(net, scan_out_names):
     return ends
 
 
-def check_scan(block):
+def check_scan(block, level):
     scan_in = sorted((term for term in block.getBTerms() if re.fullmatch(r"scan_in(\[\d+\])?", term.getName())),
                      key=lambda term: [int(part) for part in re.findall(r"\d+", term.getName())])
     scan_out_names = {term.getName() for term in block.getBTerms() if term.getName().startswith("scan_out")}
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
-                  and inst.findITerm("SI") is not None]
+    # Spare flops stand outside the chains by plan (the specification's section on ECO provisions)
+    spare_prefix = floorplan.SPARE_PREFIX[level]
+    all_scan_flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
+                      and inst.findITerm("SI") is not None]
+    scan_flops = [inst for inst in all_scan_flops if not inst.getName().startswith(spare_prefix)]
+    spare_flops = [inst.getName() for inst in all_scan_flops if inst.getName().startswith(spare_prefix)]
     if not scan_in:
         report("scan chains", False, "no scan_in port")
         return
@@ -386,8 +390,12 @@ def check_scan(block):
     unchained = [inst.getName() for inst in scan_flops if inst.getName() not in chained]
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
+    chained_spares = [name for name in spare_flops if name in chained]
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
     report("scan chains", not problems,
-           f"{len(scan_in)} chains, {len(chained)} flops, longest {max(lengths)} (limit {CHAIN_LIMIT})"
+           f"{len(scan_in)} chains, {len(chained)} flops, longest {max(lengths)} (limit {CHAIN_LIMIT}),"
+           f" {len(spare_flops)} spare flops outside them"
            + ("" if not problems else ": " + "; ".join(problems[:5])))
 
 
@@ -518,7 +526,7 @@ def main():
         items.append(("macro orientation", lambda: check_bank_macros(block, plan)))
     if args.level == "kse_top":
         items.append(("partition orientation", lambda: check_partitions(block, plan)))
-    items += [("scan chains", lambda: check_scan(block)),
+    items += [("scan chains", lambda: check_scan(block, args.level)),
               ("routing layers", lambda: check_layers(block, settings, limits)),
               ("flow settings", lambda: check_settings(args.level, settings, plan))]
     for name, item in items:

@@ -72,6 +72,89 @@ GROUP_GAP = 1008
 TOP_LAYER = {"kse_bank": "M5", "kse_fabric": "M6", "kse_top": "M7"}
 UTILIZATION = {"kse_bank": BANK_UTILIZATION, "kse_fabric": FABRIC_UTILIZATION}
 
+# Spare cells
+# One cluster: the gates that a small metal-only fix in this design needs, and one scan flop, all RVT (the
+# specification's section on ECO provisions gives the reasons). Each entry: name in the cluster, master,
+# count, and the tie that its inputs take.
+SPARE_CELLS = [
+    ("inv", "INVx2_ASAP7_75t_R", 2, "low"),
+    ("buf", "BUFx2_ASAP7_75t_R", 2, "low"),
+    ("nand2", "NAND2x1_ASAP7_75t_R", 2, "high"),
+    ("nor2", "NOR2x1_ASAP7_75t_R", 2, "high"),
+    ("aoi21", "AOI21x1_ASAP7_75t_R", 1, "high"),
+    ("oai21", "OAI21x1_ASAP7_75t_R", 1, "low"),
+    ("xor2", "XOR2x1_ASAP7_75t_R", 1, "low"),
+    ("ao22", "AO22x1_ASAP7_75t_R", 1, "low"),
+    ("flop", "SDFHx1_ASAP7_75t_R", 1, "low"),
+]
+SPARE_TIES = {"low": ("tielo", "TIELOx1_ASAP7_75t_R"), "high": ("tiehi", "TIEHIx1_ASAP7_75t_R")}
+# Each cell's area from the kit's LEF (width x 0.27 um), so that the budget below needs no LEF
+SPARE_AREA_UM2 = {"INVx2_ASAP7_75t_R": 0.05832, "BUFx2_ASAP7_75t_R": 0.0729, "NAND2x1_ASAP7_75t_R": 0.08748,
+                  "NOR2x1_ASAP7_75t_R": 0.08748, "AOI21x1_ASAP7_75t_R": 0.11664, "OAI21x1_ASAP7_75t_R": 0.11664,
+                  "XOR2x1_ASAP7_75t_R": 0.17496, "AO22x1_ASAP7_75t_R": 0.13122, "SDFHx1_ASAP7_75t_R": 0.3645,
+                  "TIELOx1_ASAP7_75t_R": 0.04374, "TIEHIx1_ASAP7_75t_R": 0.04374}
+SPARE_PREFIX = {"kse_bank": "spare_bank_", "kse_fabric": "spare_fabric_", "kse_top": "spare_top_"}
+# A cluster stands beside a unit, which is the placed cells whose names begin with the unit's prefix. Two
+# clusters of one unit stand this far apart (nm), one above the other.
+SPARE_STACK_Y = 4320
+# A spare lies beside its unit when it lies within this distance (um) of the box of the unit's cells
+SPARE_REACH_UM = 10.0
+SPARE_UNITS = {
+    "kse_bank": [(f"sb{s}_{part}", f"g_subbank[{s}].u_subbank.u_{part}.") for s in range(SUBBANKS)
+                 for part in ("lookup", "counter")]
+    + [("router_alloc", "u_router.u_allocator.")]
+    + [(f"router_in{k}", f"u_router.g_input[{k}].") for k in range(4)],
+    "kse_fabric": [(f"r{r}_alloc_{copy}", f"g_router[{r}].u_router.u_allocator.") for r in range(4)
+                   for copy in ("a", "b")]
+    + [(f"r{r}_in{k}", f"g_router[{r}].u_router.g_input[{k}].") for r in range(4) for k in range(4)],
+    "kse_top": [("intake", "u_intake.")]
+    + [(f"lane{lane:02d}", f"g_lane[{lane}].u_lane.") for lane in range(16)]
+    + [("apb", "u_apb."), ("config", "u_config."), ("tags_a", "u_tag_tracker."), ("tags_b", "u_tag_tracker."),
+       ("result_a", "u_result."), ("result_b", "u_result.")],
+}
+# Room for spares: each partition's area under its limit on the routed layouts of release 1.1 (make signoff
+# SIGNOFF_FLAGS=--release at 97cbdfb: cell area from sign-off, taps and macros), less a reserve for what else
+# must fit. The bank keeps 30 um2 for the spread of its repairs, since one netlist's cells came out 74 um2 apart
+# under two repair settings (run record on the bank's area). The fabric keeps the 40.3 um2 of cells that
+# revision 2's patch adds (5,154.8 against 5,114.5 um2 in that run), the 51 um2 by which its logic cells grew
+# when a first plan of 40 clusters went in (run record on the spare cells), and 25 um2 for the spread. The top
+# has no utilization limit; its west strip was sized for 45% at placement.
+SPARE_ROOM_UM2 = {"kse_bank": 20168.5 * BANK_UTILIZATION - (3603.4 + 91.0 + 6741.5),
+                  "kse_fabric": (11026.7 - 400.0) * FABRIC_UTILIZATION - (5114.5 + 41.0)}
+SPARE_RESERVE_UM2 = {"kse_bank": 30.0, "kse_fabric": 40.3 + 51.0 + 25.0}
+
+
+def spare_cluster_area():
+    cells = sum(SPARE_AREA_UM2[master] * count for _, master, count, _ in SPARE_CELLS)
+    return cells + sum(SPARE_AREA_UM2[master] for _, master in SPARE_TIES.values())
+
+
+def spare_plan(level):
+    """The clusters of one level, their cells with names and masters, and the budget behind their count."""
+    prefix = SPARE_PREFIX[level]
+    clusters = []
+    for name, unit in SPARE_UNITS[level]:
+        cells = []
+        for tie, (tie_name, master) in SPARE_TIES.items():
+            cells.append({"name": f"{prefix}{name}_{tie_name}", "master": master, "role": "tie", "tie": tie})
+        for kind, master, count, tie in SPARE_CELLS:
+            for index in range(count):
+                cells.append({"name": f"{prefix}{name}_{kind}{index}", "master": master,
+                              "role": "flop" if kind == "flop" else "gate", "tie": tie})
+        clusters.append({"name": name, "unit": unit, "cells": cells})
+    area = spare_cluster_area()
+    budget = {"cluster_area_um2": round(area, 5), "clusters": len(clusters),
+              "spare_area_um2": round(area * len(clusters), 3)}
+    if level in SPARE_ROOM_UM2:
+        budget["room_um2"] = round(SPARE_ROOM_UM2[level], 1)
+        budget["reserve_um2"] = SPARE_RESERVE_UM2[level]
+        if area * len(clusters) > SPARE_ROOM_UM2[level] - SPARE_RESERVE_UM2[level]:
+            raise SystemExit(f"floorplan.py: {len(clusters)} spare clusters of {area:.3f} um2 do not fit in"
+                             f" {level}'s room of {SPARE_ROOM_UM2[level]:.1f} um2 less its reserve")
+    return {"prefix": prefix, "reach_um": SPARE_REACH_UM, "stack_y_um": SPARE_STACK_Y / 1000,
+            "budget": budget, "clusters": clusters}
+
+
 # Banks in the top: clockwise round the fabric from its north edge, so its four output buses leave in index order
 BANK_PLACES = {"u_bank0": ("N0", "R0"), "u_bank1": ("N1", "MY"), "u_bank2": ("S1", "R180"), "u_bank3": ("S0", "MX")}
 
@@ -353,6 +436,7 @@ class Plan:
         }
         if level in UTILIZATION:
             data["utilization_limit"] = UTILIZATION[level]
+        data["spares"] = spare_plan(level)
         if level == "kse_fabric":
             data["keepout_um"] = [value / 1000 for value in self.keepout_fabric]
             data["keepout_layers"] = KEEPOUT_LAYERS
@@ -666,6 +750,26 @@ def write_pdn(plan, level, folder):
     (folder / "pdn.tcl").write_text("\n".join(lines))
 
 
+def write_spares(plan, level, folder):
+    spares = spare_plan(level)
+    lines = [f"# {level} spare clusters, written by flow/floorplan/floorplan.py: name, unit prefix, and each cell's",
+             "# name, master, role and tie. flow/hooks/spares.tcl places them.",
+             f"set spare_prefix {spares['prefix']}",
+             f"set spare_stack_y {SPARE_STACK_Y}",
+             "set spare_clusters {"]
+    for cluster in spares["clusters"]:
+        cells = " ".join("{" + " ".join([cell["name"], cell["master"], cell["role"], cell["tie"]]) + "}"
+                         for cell in cluster["cells"])
+        lines.append(f"  {{{cluster['name']} {{{cluster['unit']}}} {{{cells}}}}}")
+    lines.append("}")
+    (folder / "spares.tcl").write_text("\n".join(lines) + "\n")
+    budget = spares["budget"]
+    plan.note(f"spares: {budget['clusters']} clusters of {budget['cluster_area_um2']:.3f} um2 ="
+              f" {budget['spare_area_um2']:.1f} um2"
+              + (f", room {budget['room_um2']:.1f} um2 less a reserve of {budget['reserve_um2']:.0f}"
+                 if "room_um2" in budget else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["kse_bank", "kse_fabric", "kse_top"])
@@ -678,6 +782,7 @@ def main():
     write_footprint(plan, args.level, args.out)
     write_macros(plan, args.level, args.out)
     write_pdn(plan, args.level, args.out)
+    write_spares(plan, args.level, args.out)
     summary = plan.summary(args.level)
     (args.out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     for line in plan.notes:

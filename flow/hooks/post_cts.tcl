@@ -2,6 +2,14 @@
 # Port budgets count from the tree's mean arrival, so the constraints are read again with the tree built.
 # scan_en is then left free, so that hold repair also covers the shift paths.
 set ::clock_tree_built 1
+
+# Spare flops were left free for the tree builder; from here on the repairs leave them as they are
+source $::env(KSE_FLOORPLAN_DIR)/spares.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    $inst setDoNotTouch 1
+  }
+}
 read_sdc $::env(KSE_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

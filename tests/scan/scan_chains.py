@@ -8,6 +8,10 @@ import sys
 from pathlib import Path
 
 CHAIN_LIMIT = 1000
+# Spare flops stand outside the chains by plan (the specification's section on ECO provisions)
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent / "flow" / "floorplan"))
+from floorplan import SPARE_PREFIX  # noqa: E402
+SPARE_PREFIXES = tuple(SPARE_PREFIX.values())
 CLOCK_PORTS = ("clk", "pclk")
 RESET_PORTS = ("rst_n", "presetn")
 
@@ -227,7 +231,8 @@ def trace(netlist, directions, sublevels):
             bit = netlist.aliases[bit]
         return bit
 
-    scan_flops = {name for name, (master, pins) in netlist.instances.items() if "SI" in directions[master]}
+    scan_flops = {name for name, (master, pins) in netlist.instances.items() if "SI" in directions[master]
+                  and not name.lstrip("\\").startswith(SPARE_PREFIXES)}
     scan_inputs = netlist.port_bits("scan_in")
     input_bits = {bit for port, direction in netlist.ports.items() if direction == "input"
                   for bit in netlist.port_bits(port)}
@@ -330,6 +335,11 @@ def main():
     unchained = sorted(scan_flops - owner.keys())
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
+    spares = sorted(name for name, (master, pins) in netlist.instances.items() if "SI" in directions[master]
+                    and name.lstrip("\\").startswith(SPARE_PREFIXES))
+    for name in spares:
+        if name in owner:
+            errors.append(f"spare flop {name} lies on scan_out[{owner[name]}]")
     inputs = [chain["input"] for chain in chains]
     for index in sorted({index for index in inputs if inputs.count(index) > 1}):
         errors.append(f"scan_in[{index}] starts more than one chain")
@@ -346,7 +356,8 @@ def main():
     # Report
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    lines = [f"level {netlist.name}: {len(chains)} chains, {len(owner)} of {len(scan_flops)} scan flops chained"]
+    lines = [f"level {netlist.name}: {len(chains)} chains, {len(owner)} of {len(scan_flops)} scan flops chained,"
+             f" {len(spares)} spare flops outside the chains"]
     for chain in sorted(chains, key=lambda chain: chain["output"]):
         through = "".join(f" through {segment['instance']} ({segment['length']})" for segment in chain["segments"])
         lines.append(f"chain scan_in[{chain['input']}] -> scan_out[{chain['output']}]: {chain['length']} flops, "
