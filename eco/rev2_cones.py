@@ -777,6 +777,7 @@ def main():
     parser.add_argument('--summary', required=True, help='figures and lists of the patch')
     parser.add_argument('--width', type=int, default=2048, help='random patterns per simulation')
     parser.add_argument('--prefix', default='eco_rev2_', help='start of the names of added cells and nets')
+    parser.add_argument('--spares', default='', help='start of the names of spare cells, which the patch leaves out')
     parser.add_argument('--dont-use', default='*xp*_ASAP7* *x1p*_ASAP7*', help='cells the patch may not take')
     parser.add_argument('--isolate', type=int, default=0, help='new loads from which an old net gets a buffer; 0 for none')
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
@@ -790,6 +791,11 @@ def main():
     library = read_liberty(arguments.lib)
     locations = read_locations(arguments.placed)
     old_netlist = Netlist(arguments.old)
+    # Spare cells are no part of the logic: the patch neither matches nor uses them, and they stay as they are
+    spares = [name for name in old_netlist.cells if arguments.spares and name.startswith(arguments.spares)]
+    for name in spares:
+        del old_netlist.cells[name]
+    print('spare cells left out %d' % len(spares))
     new_netlist = Netlist(arguments.new)
     constants = {'scan_en': 0}
 

@@ -4,6 +4,8 @@ KSE_REV2_FABRIC := $(KSE_BUILD)/rev2/kse_fabric
 KSE_REV2_TOP := $(KSE_BUILD)/rev2/kse_top
 # Name prefix of every cell that the patch and its timing round add
 KSE_REV2_PREFIX := eco_rev2_
+# Name prefix of the fabric's spare cells (flow/floorplan/floorplan.py), which the patch leaves as they are
+KSE_REV2_SPARES := $(shell python3 -c 'import sys; sys.path.insert(0, sys.argv[1]); import floorplan; print(floorplan.SPARE_PREFIX["kse_fabric"])' $(KSE_ROOT)/flow/floorplan)
 # Existing cells that may move, from the specification's ECO rule, and the setup slack that the timing
 # round aims for in ps. At a target of 0 the round ended at +2.2 ps, and sign-off then read -1.1 ps on a
 # port path into final_pending.
@@ -36,6 +38,7 @@ $(KSE_REV2_FABRIC)/patch/patch.tcl: $(KSE_REV2_FABRIC)/start.sha $(KSE_REV2_FABR
 	mkdir -p $(@D)
 	python3 $(KSE_ROOT)/eco/rev2_cones.py --old $(KSE_REV2_START)/6_final.v --def $(KSE_REV2_START)/6_final.def \
 	  --new $(KSE_REV2_FABRIC)/synth/kse_fabric.v --lib $(call kse_slow_libs,kse_fabric) --prefix $(KSE_REV2_PREFIX) \
+	  --spares $(KSE_REV2_SPARES) \
 	  --tcl $@.new --summary $(@D)/summary.json > $(@D)/patch.log 2>&1 \
 	  || { tail -n 20 $(@D)/patch.log; rm -f $@.new; exit 1; }
 	mv $@.new $@

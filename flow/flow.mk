@@ -5,6 +5,9 @@ KSE_BUILD := $(or $(realpath $(KSE_ROOT)/build),$(KSE_ROOT)/build)
 KSE_THREADS ?= 4
 # The top's routed repair aims this far above hold, in ps, for the reason that tools/eco_timing.tcl gives.
 KSE_ECO_HOLD_MARGIN ?= 6
+# The routed repair's setup target above 0, in ps, by level, for the reason that tools/eco_timing.tcl gives
+KSE_ECO_SETUP_MARGIN_kse_bank := 0
+KSE_ECO_SETUP_MARGIN_kse_top := 25
 KSE_LEVELS := kse_bank kse_fabric kse_top
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -201,6 +204,7 @@ $$(kse_eco_results_$(1))/6_final.odb: $(call kse_results,$(1))/6_final.odb $(KSE
 	cp $(call kse_results,$(1))/6_final.sdc $$(kse_eco_results_$(1))/6_0_eco_input.sdc
 	cp $(call kse_results,$(1))/6_final.sdc $$(kse_eco_results_$(1))/6_1_fill.sdc
 	$(call kse_layout,$(1)) FLOW_VARIANT=eco KSE_ECO_HOLD_MARGIN=$(KSE_ECO_HOLD_MARGIN) \
+	  KSE_ECO_SETUP_MARGIN=$(KSE_ECO_SETUP_MARGIN_$(1)) \
 	  RUN_SCRIPT=$(KSE_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco run
 	$(call kse_layout,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	KSE_DB=$$@ KSE_DEF=$$(kse_eco_results_$(1))/6_final.def \

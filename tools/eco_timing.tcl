@@ -33,7 +33,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Sign-off's extraction counts the vias of nets that step between M6 and M7 over the partitions, and read the
 # far pins of such nets up to a fifth slower than this repair (runs/top_eco.rst); with 10% in hand two pins
 # came out over the limit.
-repair_routed_timing -setup_margin 0 -hold_margin $::env(KSE_ECO_HOLD_MARGIN) -hold_args -hold_missed_only \
+# Setup margin, by level (flow/flow.mk). This session holds both corners, and the SDC's port budgets count
+# from the register nearest the mean arrival, which the SDC picks when it is read; sign-off and the triage
+# readings time one corner a session. On the routed top with spare cells (make final-kse_top, 2026-12-23)
+# this repair read setup at +5.9 ps before it started, while a fresh reading of the same database at SS alone
+# read the paths from m_axis_tready into u_result at -17.0 ps with this extraction and -10.9 ps with via
+# resistance (make triage-kse_top KSE_TRIAGE_STAGE=base), and sign-off read -11.8 ps after the repair. The
+# top's repair therefore aims 25 ps above setup; the bank's aims at 0.
+repair_routed_timing -setup_margin $::env(KSE_ECO_SETUP_MARGIN) -hold_margin $::env(KSE_ECO_HOLD_MARGIN) -hold_args -hold_missed_only \
   -extract_args "-ext_model_file $::env(RCX_RULES)" \
   -design_args "-slew_margin 20 -cap_margin 10"
 filler_placement $::env(FILL_CELLS)
