@@ -13,8 +13,8 @@ registers and transfer rules are in the Port and register interface, and the
 design is in the Specification of the k-mer search engine.
 
 Two revisions ship. Revision 1 is the design as built. Revision 2 is a
-functional ECO of the fabric, with a timing round at the top that sizes one
-buffer and adds two, described at the end of this guide. Both have the same
+functional ECO of the fabric, with a timing round at the top that may size
+cells and add buffers, described at the end of this guide. Both have the same
 outline, pins, supplies, clocks, resets and budgets.
 
 Hand-off views
@@ -416,6 +416,34 @@ estimates:
 Every bank port is driven and captured by a flop, so no arc of a bank's
 timing model, nor of the block's, passes through an SRAM.
 
+Spare cells
+===========
+
+Every level of both revisions holds spare cells for a metal-only change: 13
+clusters in each bank, 24 in the fabric and 23 in the top's strips, each
+beside the logic it is most likely to serve (the Specification, section ECO
+provisions, gives the plan and the reasons). A cluster holds two ``BUFx2``,
+two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``XOR2x1`` and ``AO22x1``, one scan flop ``SDFHx1``, and its
+own ``TIELOx1`` and ``TIEHIx1``, all RVT.
+
+* Names: ``spare_bank_``, ``spare_fabric_`` and ``spare_top_``, then the
+  cluster and the cell, such as ``spare_fabric_r2_alloc_a_nand20``; inside
+  the top a bank's spares are ``u_bank0/spare_bank_*`` and so on.
+* Every spare input is on one of its cluster's two tie nets
+  (``..._tielo_net``, ``..._tiehi_net``), and every output is open. A change
+  that uses a spare takes its inputs off the tie net and routes its output.
+* The spare flop's clock pin is on a leaf of the clock tree of its unit
+  (``pclk`` beside the APB side, ``clk`` elsewhere), and its D, SI and SE pins
+  are on the low tie. It is on no scan chain; a change that uses it can
+  thread it into the chain beside it.
+* In the routed databases the spares are dont_touch, so that no repair
+  touches them. A change made with them unmarks the cells it uses.
+* The spares are in the GDS, the netlists and the parasitics of the hand-off
+  views, and they add their leakage and their flops' clock pins to the power
+  figures. The partitions' abstracts and timing models are unchanged by them,
+  since no spare reaches a port.
+
 What differs between the revisions
 ==================================
 
@@ -443,8 +471,8 @@ revisions.
                                                            with the same outline, pins and grid
    ``kse_top``     as built, with its timing ECO           revision 1's top layout with the
                                                            revision-2 fabric and a timing round
-                                                           of its own, which found nothing to
-                                                           repair
+                                                           of its own, which changed no cell on
+                                                           the layouts of release 1.2
    ==============  ======================================  ======================================
 
 The outline, pins, keep-out, supplies, clocks, resets and budgets of

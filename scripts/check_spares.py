@@ -223,6 +223,14 @@ def check(block, spares, keepout, halo):
            f"no spare in the keep-out or within {halo[0]:g} x {halo[1]:g} um of {len(blocks)} macros or partitions"
            + ("" if not problems else f": {len(problems)} not, such as {problems[0]}"))
 
+    # Where each cluster stands, for the record
+    for cluster in spares["clusters"]:
+        boxes = [box_um(insts[cell["name"]].getBBox()) for cell in cluster["cells"] if cell["name"] in insts]
+        if boxes:
+            print(f"cluster {cluster['name']} beside {cluster['unit'].rstrip('.')}: {len(boxes)} cells in"
+                  f" ({min(b[0] for b in boxes):.3f}, {min(b[1] for b in boxes):.3f}) to"
+                  f" ({max(b[2] for b in boxes):.3f}, {max(b[3] for b in boxes):.3f})")
+
     # Counts
     logic = [inst for name, inst in insts.items() if not name.startswith(prefix)
              and not inst.getMaster().isBlock() and not PHYSICAL.match(inst.getMaster().getName())]
