@@ -104,9 +104,10 @@ layout-checks:
 	$(MAKE) --no-print-directory check-dont-use-case || status=1; \
 	exit $$status
 
-# Revision 2's layouts, once they are built: the patched fabric keeps cells of both syntheses, and both levels
-# keep their spares in place and unconnected
+# Revision 2's layouts, once they are built: the patched fabric keeps to its floorplan, utilization and scan
+# targets and holds cells of both syntheses, and both levels keep their spares in place and unconnected
 layout-checks-rev2:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_fabric --def $(kse_rev2_results)/6_final.def
 	openroad -python -no_splash -exit scripts/check_spares.py --level kse_fabric --def $(kse_rev2_results)/6_final.def
 	openroad -python -no_splash -exit scripts/check_spares.py --level kse_top --def $(kse_rev2_top_results)/6_final.def \
 	  $(foreach lef,$(KSE_REV2_TOP_LEFS),--lef $(lef))
