@@ -4,60 +4,60 @@ kse_bank,bench_kmers_per_cycle,11.58
 kse_bank,bench_latency_to_result_cycles,26
 kse_bank,bench_window_end_ns,44515.1
 kse_bank,bench_window_start_ns,42225.3
-kse_bank,cell_area_um2,3603.39
+kse_bank,cell_area_um2,3619.14
 kse_bank,core_area_um2,20168.5
 kse_bank,die_area_um2,20457.7
 kse_bank,excepted_endpoints,0
 kse_bank,exceptions,2
-kse_bank,hold_slack_ns,0.010771
+kse_bank,hold_slack_ns,0.011133
 kse_bank,period_ns,0.909
-kse_bank,power_mw,86.8737
-kse_bank,setup_slack_ns,0.020905
+kse_bank,power_mw,86.8633
+kse_bank,setup_slack_ns,0.016752
 kse_bank,synth_cells,19288
 kse_bank,timed_endpoints,19922
-kse_bank,wire_length_um,269236
-kse_fabric,cell_area_um2,5114.53
+kse_bank,wire_length_um,268332
+kse_fabric,cell_area_um2,5179.34
 kse_fabric,core_area_um2,11026.7
 kse_fabric,die_area_um2,11270.7
 kse_fabric,excepted_endpoints,0
 kse_fabric,exceptions,2
-kse_fabric,hold_slack_ns,0.008368
+kse_fabric,hold_slack_ns,0.003542
 kse_fabric,period_ns,0.909
-kse_fabric,power_mw,11.8759
-kse_fabric,setup_slack_ns,0.022042
+kse_fabric,power_mw,12.2199
+kse_fabric,setup_slack_ns,0.015687
 kse_fabric,synth_cells,25235
 kse_fabric,timed_endpoints,27616
-kse_fabric,wire_length_um,306014
-kse_fabric-rev2,cell_area_um2,5154.82
+kse_fabric,wire_length_um,307010
+kse_fabric-rev2,cell_area_um2,5219.39
 kse_fabric-rev2,core_area_um2,11026.7
 kse_fabric-rev2,die_area_um2,11270.7
 kse_fabric-rev2,excepted_endpoints,0
 kse_fabric-rev2,exceptions,2
-kse_fabric-rev2,hold_slack_ns,0.009874
+kse_fabric-rev2,hold_slack_ns,0.008586
 kse_fabric-rev2,period_ns,0.909
-kse_fabric-rev2,power_mw,11.8587
-kse_fabric-rev2,setup_slack_ns,0.009508
+kse_fabric-rev2,power_mw,12.2048
+kse_fabric-rev2,setup_slack_ns,0.008164
 kse_fabric-rev2,synth_cells,25318
 kse_fabric-rev2,timed_endpoints,27616
-kse_fabric-rev2,wire_length_um,310349
+kse_fabric-rev2,wire_length_um,311936
 kse_top,bench_cycles,50098
 kse_top,bench_kmers_per_cycle,11.58
 kse_top,bench_latency_to_result_cycles,26
 kse_top,bench_window_end_ns,44515.1
 kse_top,bench_window_start_ns,42225.3
-kse_top,cell_area_um2,3497.74
+kse_top,cell_area_um2,3482.81
 kse_top,core_area_um2,116646
 kse_top,die_area_um2,117323
 kse_top,excepted_endpoints,4981
 kse_top,exceptions,27
-kse_top,hold_slack_ns,0.005129
+kse_top,hold_slack_ns,0.005213
 kse_top,max_delays_ns,14.545
 kse_top,period_ns,0.909
-kse_top,power_mw,368.38
-kse_top,setup_slack_ns,0.009868
+kse_top,power_mw,368.62
+kse_top,setup_slack_ns,0.012008
 kse_top,synth_cells,15983
 kse_top,timed_endpoints,25944
-kse_top,wire_length_um,329562
+kse_top,wire_length_um,326583
 kse_top-rev2,bench_cycles,50108
 kse_top-rev2,bench_hot_bank_final_wait_cycles,2
 kse_top-rev2,bench_hot_bank_outside_wait_cycles,0
@@ -65,16 +65,16 @@ kse_top-rev2,bench_kmers_per_cycle,11.39
 kse_top-rev2,bench_latency_to_result_cycles,26
 kse_top-rev2,bench_window_end_ns,44564.2
 kse_top-rev2,bench_window_start_ns,42236.2
-kse_top-rev2,cell_area_um2,3497.74
+kse_top-rev2,cell_area_um2,3482.81
 kse_top-rev2,core_area_um2,116646
 kse_top-rev2,die_area_um2,117323
 kse_top-rev2,excepted_endpoints,4981
 kse_top-rev2,exceptions,27
-kse_top-rev2,hold_slack_ns,0.005129
+kse_top-rev2,hold_slack_ns,0.005213
 kse_top-rev2,max_delays_ns,14.545
 kse_top-rev2,period_ns,0.909
-kse_top-rev2,power_mw,368.179
-kse_top-rev2,setup_slack_ns,0.009868
+kse_top-rev2,power_mw,368.427
+kse_top-rev2,setup_slack_ns,0.012008
 kse_top-rev2,synth_cells,15983
 kse_top-rev2,timed_endpoints,25944
-kse_top-rev2,wire_length_um,329562
+kse_top-rev2,wire_length_um,326583
