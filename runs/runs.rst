@@ -880,6 +880,106 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - first spare plan, 40 clusters in the fabric (flow's own report)
+     - be86ea2 and uncommitted changes
+     - kse_fabric
+     - GDS
+     - +8.7
+     - 0
+     - +8.0
+     - \-
+     - \-
+     - 49.6%
+   * - spare plan of 0b73418, 13 clusters (routed repair's reading)
+     - 0b73418
+     - kse_bank
+     - GDS, routed repair
+     - +2.2
+     - 0
+     - +10.4
+     - \-
+     - \-
+     - 51.8%
+   * - spare plan of 0b73418, 24 clusters (flow's own report)
+     - 0b73418
+     - kse_fabric
+     - GDS
+     - +7.1
+     - 0
+     - +5.8
+     - \-
+     - \-
+     - 49.1%
+   * - top with spares, routed repair aiming at 0 (sign-off --only slack,electrical,clocks)
+     - 0b73418
+     - kse_top
+     - GDS, routed repair
+     - -11.8
+     - -345.9
+     - +5.2
+     - \-
+     - \-
+     - \-
+   * - top with spares, routed repair aiming 25 ps above setup (sign-off --only slack,electrical,clocks)
+     - aee10e9
+     - kse_top
+     - GDS, routed repair
+     - +12.0
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
+   * - release run of release 1.2, whole sign-off at the release bars (SIGNOFF PASS)
+     - 98eebc6
+     - kse_bank
+     - GDS, sign-off
+     - +16.8
+     - 0
+     - +11.1
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.2, whole sign-off at the release bars (SIGNOFF PASS)
+     - 98eebc6
+     - kse_fabric
+     - GDS, sign-off
+     - +15.7
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.2, whole sign-off at the release bars (SIGNOFF FAIL: ir, tool: row)
+     - 98eebc6
+     - kse_top
+     - GDS, sign-off
+     - +12.0
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.2, whole sign-off at the release bars (SIGNOFF PASS)
+     - 98eebc6
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +8.2
+     - 0
+     - +8.6
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.2, whole sign-off at the release bars (SIGNOFF FAIL: ir, tool: row)
+     - 98eebc6
+     - kse_top-rev2
+     - GDS, sign-off
+     - +12.0
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

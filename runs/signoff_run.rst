@@ -571,3 +571,68 @@ the top grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the floorpla
 the bank at 51.7% and the fabric at 48.5% of its core less the keep-out, channels, SLVT, the don't-use checks
 and the bad cases all passed. The hand-off built 33 views of each revision, and no SPEF net lost its
 ``*CONN``.
+
+The record run of release 1.2
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in the working build from 08:31 to 09:47 UTC on 2026-12-23 (1 h 16
+min), on the layouts with spare cells (``runs/spares.rst``), which were built before it at aee10e9 and which it
+did not rebuild. It started on aee10e9 and ended on the files of 2508539, whose commits in between changed the
+spare check's report and added the floorplan check of the revision-2 fabric to ``make layout-checks-rev2``. It
+rewrote ``runs/signoff.csv`` (98eebc6).
+
+.. table:: Verdicts of the record run of release 1.2
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     open or failed
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +16.8       +11.1       0.32%
+   ``kse_fabric``       SIGNOFF PASS   +15.7       +3.5        0.24%
+   ``kse_top``          SIGNOFF OPEN   +12.0       +5.2        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +8.2        +8.6        0.24%
+   ``kse_top-rev2``     SIGNOFF OPEN   +12.0       +5.2        1.89%             ir (``tool:`` row)
+   ===================  =============  ==========  ==========  ================  ==================================
+
+The revision-2 top's frozen check ran on a DEF that differs from revision 1's in the order of pins within some
+nets only, found 0 changes and passed, and its goals passed with ``cells_moved`` and ``cells_added`` at 0. The
+revision-2 fabric's frozen check passed with the except list of aee10e9, 81 cells moved of at most 200. The
+top's IR drop, tried again under its ``tool:`` row with signoff 1.6d, read 1.8414% on VDD and 1.8921% on VSS at
+``u_bank1``, as in release 1.1. The own checks all passed: latency 12 cycles, four-state reset, scan shift
+through 5, 8 and 38 chains with 13, 24 and 23 spare flops outside them, flat timing (SS setup +13.3 ps, FF hold
++5.3 ps), the top grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the floorplan checks with the bank
+at 51.8% and the fabric at 49.1% (49.5% in revision 2) of its core less the keep-out, channels, SLVT, the
+don't-use and spare-cell checks at every level of both revisions, and the bad cases.
+
+The release run of release 1.2
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of 98eebc6 beside the locked files, with an empty
+build folder, an empty home and a bare environment, from 09:53 to 11:12 UTC on 2026-12-23 (1 h 19 min). It ended
+with exit 2, because both tops fail ir. While its sign-off runs went on, ``make routed-pictures-*`` (10:04 to
+10:05), ``make handoff-rev1`` (10:05 to 10:24) and ``make handoff-rev2`` (10:29 to 10:49) ran in the same clone
+on its layouts.
+
+.. table:: Verdicts of the release run of release 1.2 (commit 98eebc6), release bars
+
+   ===================  =============  ==========  ==========  ================  ==================================
+   level                verdict        setup (ps)  hold (ps)   IR drop (VSS)     failed
+   ===================  =============  ==========  ==========  ================  ==================================
+   ``kse_bank``         SIGNOFF PASS   +16.8       +11.1       0.32%
+   ``kse_fabric``       SIGNOFF PASS   +15.7       +3.5        0.24%
+   ``kse_top``          SIGNOFF FAIL   +12.0       +5.2        1.89%             ir (``tool:`` row)
+   ``kse_fabric-rev2``  SIGNOFF PASS   +8.2        +8.6        0.24%
+   ``kse_top-rev2``     SIGNOFF FAIL   +12.0       +5.2        1.89%             ir (``tool:`` row)
+   ===================  =============  ==========  ==========  ================  ==================================
+
+Record passed at every level, levels passed at both tops, and both revision-2 levels passed their frozen checks
+and goals. Every level's ``6_final.v`` of both revisions equals, by SHA-256, the one of the record run in the
+working build (first 16 digits: bank f32d48ad5d7b0a4d, fabric f391e1b302842bda, top 93c171de80b26803,
+revision-2 fabric cc3c9a58ba0b120f; the revision-2 top's netlist equals revision 1's).
+
+Own checks: latency 12 cycles, four-state reset, scan shift through 5, 8 and 38 chains, flat timing (SS setup
++13.3 ps, FF hold +5.3 ps), the top grid's IR drop (0.814% and 0.770%, sums 1.134% and 1.077%), the floorplan
+checks with the bank at 51.8% and the fabric at 49.1% (revision 2: 49.5%) of its core less the keep-out,
+channels, SLVT, the don't-use and spare-cell checks at every level of both revisions, and the bad cases of both
+checks, which failed as they must. The hand-off built the views of both revisions, and no SPEF net lost its
+``*CONN``.
+

@@ -10,42 +10,45 @@ identical bank partitions (`kse_bank`), with 48 SRAM macros.
 ![Routed top level: the west strip of intake and lanes, banks N0 and S0 around the fabric with the monitor keep-out, banks N1 and S1 in the east column, and the north strip with the tag tracker and result output](doc/kse_top_routed.png)
 
 The picture is the routed top after its timing ECO (`make routed-pictures-kse_top` in the clone of the
-second release run of release 1.1, commit 97cbdfb): the partitions as their abstracts, the keep-out inside the fabric, reads and APB
-on the west edge and scores on the north edge. `doc/kse_bank_routed.png` and `doc/kse_fabric_routed.png` show
-the partitions from the same run.
+release run of release 1.2, commit 98eebc6): the partitions as their abstracts, the keep-out inside the fabric,
+reads and APB on the west edge and scores on the north edge. `doc/kse_bank_routed.png` and
+`doc/kse_fabric_routed.png` show the partitions from the same run.
 
 ## Targets and results
 
 Every routed figure comes from one run of `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-97cbdfb with an empty build folder and an empty home (run record `runs/signoff_run.rst`, section The second
-release run of release 1.1), unless the row names another run. It built every level of both revisions, ran one whole
+98eebc6 with an empty build folder and an empty home (run record `runs/signoff_run.rst`, section The release run
+of release 1.2), unless the row names another run. It built every level of both revisions, ran one whole
 sign-off of each level with the release bars, under which an open item fails and every figure must lie within
 2% of `runs/signoff.csv`, and the project's own checks. Where revision 2 differs, its figure follows the
-revision-1 figure after a slash.
+revision-1 figure after a slash. Figures marked *estimate* rest on the SRAMs' typical-only Liberty, which every
+corner reads with a 10% derate (`doc/integration.rst`, section Corners and estimates): the banks' slack at the
+SRAM pins, and every power and IR figure.
 
 | target | specification | measured (revision 1 / revision 2) | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +20.9 ps; fabric +22.0 / +9.5 ps; top +9.9 / +9.9 ps | sign-off |
-| hold at FF, uncertainty 8 ps | slack at least 0 | bank +10.8 ps; fabric +8.4 / +9.9 ps; top +5.1 / +5.1 ps | sign-off |
+| setup at SS 0.63 V 100 C, 909 ps, OCV 5%, uncertainty 25 ps | slack at least 0 | bank +16.8 ps (paths at the SRAM pins: *estimate*); fabric +15.7 / +8.2 ps; top +12.0 / +12.0 ps | sign-off |
+| hold at FF, uncertainty 8 ps | slack at least 0 | bank +11.1 ps (SRAM pins: *estimate*); fabric +3.5 / +8.6 ps; top +5.2 / +5.2 ps | sign-off |
 | shift mode, 10 ns | slack at least 0 | met in every level's sign-off | sign-off |
-| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | SS func setup +9.7 / +9.7 ps, FF hold +5.1 / +5.1 ps, shift +4,196.5 ps setup and +5.1 ps hold | `make check-flat-timing` in the release run; `make check-flat-timing-rev2` on the revision-2 runs of the record run of the layouts of 69c8516 |
+| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | SS func setup +13.3 ps, FF hold +5.3 ps, shift +4,185.8 ps setup and +5.3 ps hold (revision 1) | `make check-flat-timing` in the release run |
 | port budgets | reads 410 ps, scores 365 ps, APB 4 ns | in the SDCs; sign-off's sdc and constrained checks pass at every level | sign-off |
-| port-register window at the top | within 45.5 ps of the mean | 22.4 ps at SS, 34.4 ps at TT, 37.5 ps at FF, in both revisions | sign-off's clocks check |
+| port-register window at the top | within 45.5 ps of the mean | 38.7 ps at SS, 29.9 ps at TT, 32.8 ps at FF, in both revisions | sign-off's clocks check |
 | throughput | 11 k-mers a cycle sustained | 11.58 / 11.39 in the bench's workload, every read from a target; model 11.60 / 11.57 | sign-off's bench; `make throughput` at db31075 |
 | final k-mer beside a hot bank (revision 2) | within the test's bound of 4 cycles | 14 / 2 cycles late at worst | `+test=hot_bank`; revision 1 by hand |
 | latency | at most 14 cycles, intake to counter update | 12 cycles in all 16 sub-banks | `make check-latency` |
 | SLVT | at most 25% of cells | 0% at every level | `make layout-checks` |
 | cells of the flow's don't-use list | none added by a layout step | none at any level of either revision | `make layout-checks`, `make layout-checks-rev2` |
-| utilization | bank 52%, fabric 50% of the core less the keep-out | bank 51.7%, fabric 48.5% (46.7% of the whole core); revision-2 fabric 47.1% of the whole core | sign-off's `utilisation_pct`; `make layout-checks` |
+| spare cells | clusters beside each unit, within utilization, inputs tied, outputs open | bank 13 clusters, 195 cells, 20.85 um2; fabric 24, 360 cells, 38.49 um2; top 23, 345 cells, 36.89 um2; in place and unconnected at every level of both revisions | `make layout-checks`, `make layout-checks-rev2` (`scripts/check_spares.py`) |
+| utilization | bank 52%, fabric 50% of the core less the keep-out | bank 51.8%, fabric 49.1% / 49.5% (47.3% / 47.7% of the whole core), spares included | `make layout-checks`, `make layout-checks-rev2` |
 | die area | bank at most 20,550 um2, fabric 11,330, top 118,500 | bank 20,458, fabric 11,271, top 117,323 (both revisions) | sign-off's goals |
 | channels between partitions | at most 12 um | 3.78 to 11.88 um | `make layout-checks` |
 | layers | banks M1-M5, fabric M1-M6, top M7 | every level within its own (routing checks pass) | sign-off |
-| static IR drop | 2% per rail, 1% per level | bank 0.32%, fabric 0.28% / 0.28%; top 0.81% VDD and 0.77% VSS by the project's own check (`make check-top-grid-ir`), which puts each partition's current where the partition draws it, and 1.84% and 1.89% as sign-off models it (open, see Status); added per rail 1.13% and 1.08% with the project's figure | sign-off; `make checks` |
-| power at TT | | bank 86.9 mW on the engine bench's workload; fabric 11.88 / 11.86 mW on its partition bench's `seed=1` run (5.40 / 5.44 mW on the engine bench's workload in release 1.0); top 368.4 / 368.2 mW with the partitions | sign-off's power |
-| cells | about 116,000 | 118,321 / 118,404 logic cells over all levels (sign-off's `all_levels_cells`); placed: top 20,381, fabric 32,386 / 32,726, bank 24,352 | sign-off |
-| the routed repairs | the last violations only | top: 139 cells added (74 slew buffers, 39 wire repeaters, 25 hold buffers, 1 rebuffer), 25 resized; bank: 2 hold buffers added, 1 resized (`runs/top_eco.rst`, `runs/bank_area.rst`) | `scripts/eco_cells.py` on the working build's layouts, which equal the release run's netlist for netlist |
-| ECO rule (revision 2) | at most 200 existing cells moved a level | fabric 78 moved, 480 added, 140 removed, 251 resized; top unchanged (its timing round found nothing to repair) | sign-off's goals; the top by `make layout-checks-rev2` |
-| scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops | `make check-scan-LEVEL` |
+| static IR drop | 2% per rail, 1% per level | *estimates*: bank 0.32%, fabric 0.24% / 0.24%; top 0.81% VDD and 0.77% VSS by the project's own check (`make check-top-grid-ir`), which puts each partition's current where the partition draws it, and 1.84% and 1.89% as sign-off models it (open, see Status); added per rail 1.13% and 1.08% with the project's figure | sign-off; `make checks` |
+| power at TT | | *estimates*: bank 86.9 mW on the engine bench's workload; fabric 12.22 / 12.20 mW on its partition bench's `seed=1` run; top 368.6 / 368.4 mW with the partitions | sign-off's power |
+| cells | about 116,000 | 118,321 / 118,404 logic cells over all levels (sign-off's `all_levels_cells`, no spare counted), and 1,485 spare cells (195 in each bank, 360 in the fabric, 345 at the top); placed, spares included: top 20,139, fabric 33,169 / 33,488, bank 24,525 | sign-off; `make layout-checks` |
+| the routed repairs | the last violations only | top: 340 cells added (252 slew buffers, 78 wire repeaters, 4 hold buffers, 4 on long wires, 2 rebuffers), 38 resized; bank: none (`runs/spares.rst`) | `scripts/eco_cells.py` on the working build's layouts, which equal the release run's netlist for netlist |
+| ECO rule (revision 2) | at most 200 existing cells moved a level | fabric 81 moved, 453 added, 134 removed, 1,711 resized; top 0 moved, 0 added (its timing round changed no cell) | sign-off's frozen check and goals |
+| scan | 1,000 flops a chain at most | shift passes through all 5, 8 and 38 chains, longest 862 flops; the spare flops stand outside them | `make check-scan-LEVEL` |
 | four-state reset | no unknown control output | 17 control ports known; every branch of the reset tree 0 before the first clock edge | `make check-reset-x` |
 | mutants | 26 of 30, 14 of 20 in control | bank 28 and 19 (one more in control proved equivalent); fabric 30 and 20 / 30 and 20, by its partition bench alone; top 29 and 20 (one more of each proved equivalent) / 27 and 20 (one more in control proved equivalent) | sign-off, release bars (the main bench only) |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off |
@@ -53,27 +56,26 @@ revision-1 figure after a slash.
 
 ## Status
 
-Not signed off at every level. The second release run of release 1.1 (`make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of 97cbdfb, 05:14 to 06:47 UTC on 2026-12-23) gave these verdicts, each a whole run with the release bars:
+Not signed off at every level. The release run of release 1.2 (`make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of 98eebc6, 09:53 to 11:12 UTC on 2026-12-23) gave these verdicts, each a whole run with the release bars:
 
-| level | verdict | failed | setup / hold (ps) | IR drop by sign-off |
+| level | verdict | failed | setup / hold (ps) | IR drop by sign-off (*estimate*) |
 |---|---|---|---|---|
-| `kse_bank` (both revisions) | SIGNOFF PASS | | +20.9 / +10.8 | 0.32% |
-| `kse_fabric` | SIGNOFF PASS | | +22.0 / +8.4 | 0.28% |
-| `kse_top` | SIGNOFF FAIL | ir (`tool:` row) | +9.9 / +5.1 | 1.84% VDD, 1.89% VSS |
-| `kse_fabric-rev2` | SIGNOFF PASS | | +9.5 / +9.9 | 0.28% |
-| `kse_top-rev2` | SIGNOFF FAIL | ir, frozen, goals (`tool:` rows) | +9.9 / +5.1 | 1.84% VDD, 1.89% VSS |
+| `kse_bank` (both revisions) | SIGNOFF PASS | | +16.8 / +11.1 | 0.32% |
+| `kse_fabric` | SIGNOFF PASS | | +15.7 / +3.5 | 0.24% |
+| `kse_top` | SIGNOFF FAIL | ir (`tool:` row) | +12.0 / +5.2 | 1.84% VDD, 1.89% VSS |
+| `kse_fabric-rev2` | SIGNOFF PASS | | +8.2 / +8.6 | 0.24% |
+| `kse_top-rev2` | SIGNOFF FAIL | ir (`tool:` row) | +12.0 / +5.2 | 1.84% VDD, 1.89% VSS |
 
 Every other check of every level passed, DRC, LVS, equivalence, crossings, gatesim, clocks, electrical,
-mutants, levels and record among them; the revision-2 fabric's frozen check passed with its generated except
-list. The layouts equal, netlist for netlist, those of the record run in the working build. All of the
-project's own checks passed: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains,
-flat timing SS setup +9.7 ps and FF hold +5.1 ps, the top grid's IR drop 0.814% and 0.770% with sums per rail
-of 1.134% and 1.077%, outlines, utilization (bank 51.7%, fabric 48.5% of its core less the keep-out),
-keep-outs, pins, channels, SLVT, the don't-use check at every level of both revisions and the same-layout
-stand-in, each bad case failing as it must. The hand-off views of both revisions were built from this run's
-layouts in its clone (`make handoff-rev1` and `make handoff-rev2`, 33 views each, no SPEF net with an empty
-`*CONN`).
+mutants, levels and record among them; both revision-2 levels passed their frozen checks and ECO goals. The
+layouts equal, netlist for netlist, those of the record run in the working build. All of the project's own
+checks passed: latency 12 cycles, four-state reset, scan shift through all 5, 8 and 38 chains, flat timing
+SS setup +13.3 ps and FF hold +5.3 ps, the top grid's IR drop 0.814% and 0.770% with sums per rail of
+1.134% and 1.077%, outlines, utilization (bank 51.8%, fabric 49.1% and 49.5% of its core less the
+keep-out), keep-outs, pins, channels, SLVT, the don't-use check and the spare-cell check at every level of
+both revisions, each bad case failing as it must. The hand-off views of both revisions were built from this
+run's layouts in its clone (`make handoff-rev1` and `make handoff-rev2`).
 
 What fails, and why:
 
@@ -83,12 +85,42 @@ What fails, and why:
   gives 0.81% and 0.77% (`make check-top-grid-ir`), and that stands in under the `tool:` rows `kse_top*:ir`
   and `ir_sum` in `signoff/pending`. At a release an open item fails. Tried again with signoff 1.6d in the
   record run of this release: the same figures, and still one node a partition at its centre.
-- `kse_top-rev2`, frozen and goals: the revision-2 top's timing round found nothing to repair on these
-  layouts either, so its DEF equals revision 1's, and sign-off's frozen check stops with "frozen.start is the
-  final layout itself" and measures no `cells_moved` or `cells_added` for the ECO goals. Tried again in the
-  record run: the same. These are `tool:` rows; `scripts/check_same_layout.py` in `make layout-checks-rev2`
-  stands in and finds the two layouts equal. The `tool:` row on goals also covers the revision-2 top's
-  throughput and die-area goals, which passed in the record run and the release run.
+
+## Release 1.2
+
+Release 1.2 is commit 98eebc6. From release 1.1 it changes:
+
+- Every level holds spare cells for a metal-only change (specification, section ECO provisions): clusters of
+  two buffers, two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, an AO22 and a scan flop, all
+  RVT, with two ties of their own; 13 in each bank beside each sub-bank's lookup and counter logic and the
+  stage-two router, 24 in the fabric beside each stage-one router's allocator and input buffers, and 23 at
+  the top beside the intake, lanes, APB side, configuration, tag tracker and result unit. A step after global
+  placement puts them in by query (`flow/hooks/spares.tcl`); inputs are tied, outputs open, gates dont_touch
+  from the start and flops from the step after the clock tree, whose leaves they are on. The flops stand
+  outside the scan chains.
+- `make layout-checks` and `make layout-checks-rev2` hold each level's final layout to the plan
+  (`scripts/check_spares.py`), and `make check-spares-case`, which `make ci` runs, sees the check fail on every
+  item of a bad case (`tests/cases/spares`).
+- The top's routed repair aims 25 ps above setup: its session read the paths from `m_axis_tready` into
+  `u_result` 23 ps better than a fresh reading of the same layout, and sign-off read -11.8 ps on the first
+  top with spares (`runs/spares.rst`).
+- Revision 2's patch leaves the spares out of its model and uses none of them. Its timing round at the top now
+  runs, changes no cell, and leaves a DEF that differs from revision 1's in the order of pins only, so
+  sign-off's frozen check measures the revision-2 top and passes; the `tool:` rows on its frozen check and ECO
+  goals are gone, and the same-layout stand-in is no longer run.
+- `make layout-checks-rev2` also holds the revision-2 fabric to its floorplan, utilization and scan targets.
+
+Open in release 1.2:
+
+- The top's IR drop as sign-off models it, under its `tool:` rows (above).
+- Thin margins: hold in the fabric +3.5 ps at FF, at the top +5.2 ps, in the flat run +5.3 ps; the
+  port-register window is 38.7 ps of 45.5 ps at SS.
+- The top's routed repair added 340 cells, 252 of them slew buffers, against 139 in release 1.1.
+- The top's clock tree follows the partitions' clock paths closely (`runs/bank_area.rst`).
+- Slew on the nets that cross a bank: sign-off reads their far pins up to a fifth slower than the repairs,
+  through the vias of the router's steps between M6 and M7; placement keeps 30% in hand for them.
+- No metal-only change has been made with the spares yet; the plan's mix is chosen from the fixes this design
+  has needed, not tried on one.
 
 ## Release 1.1
 
@@ -156,15 +188,17 @@ last credit to keep (specification, section Revision 2). `kse_bank` is therefore
 revisions. The change is two patches in `eco/` on the frozen RTL and bench, and `make eco-rev2-kse_fabric`
 brings it into the routed fabric: resynthesis, the changed cones copied into the database, new cells placed
 with the others locked, incremental routing, fill, GDS and views. The equivalence checker proves the patched
-layout equal to the patched RTL. On release 1.1's fabric the patch and its timing round add 480 cells, remove
-140, resize 251 and move 78 existing cells of at most 200 (sign-off's frozen figures in the record run).
+layout equal to the patched RTL. On release 1.2's fabric the patch and its timing round add 453 cells, remove
+134, resize 1,711 and move 81 existing cells of at most 200 (sign-off's frozen figures in the record run). The
+patch leaves the fabric's spare cells out of its model and uses none of them.
 
 `make eco-rev2-kse_top` puts the revision-2 fabric into the revision-1 top and gives the top the same timing
 round under the same rules. On release 1.0's layouts it sized one buffer, added two and moved one cell, since
 the new fabric's views made one path miss setup by 12.5 ps; on release 1.1's layouts it found nothing to
-repair, so the revision-2 top's DEF equals revision 1's and only the fabric's views and GDS differ. Both
-revision-2 levels keep their [frozen] tables against revision 1's layouts (clock tree, placement with the moved
-cells listed, pins, outline; logic at the top); see Status for the top's. Revision 2's bench passes with 11.39
+repair. On release 1.2's layouts its own reading gave -1.4 ps at SS, and its rounds changed no cell, so only the
+order of pins within some nets differs from revision 1's DEF, and sign-off reads +12.0 ps. Both revision-2
+levels keep their [frozen] tables against revision 1's layouts (clock tree, placement with the moved cells
+listed, pins, outline; logic at the top), and both passed their frozen checks. Revision 2's bench passes with 11.39
 k-mers a cycle (at least 11.0) and final k-mers beside a hot bank at most 2 cycles late against a bound of 4
 (revision 1: 14). The run records are in `runs/signoff_run.rst`.
 
@@ -176,13 +210,14 @@ The test command, which CI runs on every landing, is
 
 It runs sign-off's design, bench, coverage and mutant checks of every level of both revisions, the bank's flow
 through global placement with its equivalence proof and layout checks, the early constraint checks of every
-level, and the don't-use check on its bad case.
+level, and the don't-use and spare-cell checks on their bad cases.
 
 `make signoff` rebuilds every level of both revisions from a clean checkout: the partitions side by side and
 their views, then the top and its timing ECO while the partitions' whole sign-off runs go on, the top's whole
 run while the revision-2 fabric is patched and the revision-2 top assembled, the project's own checks (`make
 checks layout-checks`), the whole runs of the two revision-2 levels, and `make layout-checks-rev2`. It runs
-outside CI, and took 1 h 33 min in the second release run of release 1.1. `make signoff SIGNOFF_FLAGS=--release` gives every whole run the release bars. `make
+outside CI, and took 1 h 19 min in the release run of release 1.2. `make signoff SIGNOFF_FLAGS=--release` gives
+every whole run the release bars. `make
 check-flat-timing-rev2` times revision 2 flat from its whole runs. `make handoff`
 writes the views that chip integration takes for both revisions (`doc/integration.rst`). `make help` lists the
 other targets (model, throughput, place-LEVEL, final-LEVEL, eco-LEVEL, views-LEVEL, eco-rev2-kse_fabric,
