@@ -1,7 +1,9 @@
 // Bank result join.
 // The four sub-banks produce the beats of each drain in the same order, so the join waits until every sub-bank
 // has its next beat, adds them lane by lane with 16-bit saturation and sends the sum on rev_. A beat is only sent
-// with a credit for the fabric's reverse buffer of this bank, which holds REVERSE_CREDITS entries.
+// with a credit for the fabric's reverse buffer of this bank, which holds REVERSE_CREDITS entries. A returned
+// credit is captured in credit_return and used in the cycle after its arrival, before it reaches the count, so
+// that each credit is away four cycles and four credits carry a beat in every cycle.
 module kse_bank_join
   import kse_pkg::*;
 (
@@ -28,7 +30,7 @@ module kse_bank_join
   logic [BEAT_WIDTH-1:0]   beat_sum;
 
   // Credits
-  assign beat_take = (&beat_valid) && (credits != '0);
+  assign beat_take = (&beat_valid) && (credits != '0 || credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,5 +64,6 @@ module kse_bank_join
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_return |-> credits != CREDIT_WIDTH'(REVERSE_CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_WIDTH'(REVERSE_CREDITS));
 
 endmodule

@@ -147,6 +147,7 @@ module kse_tb;
   bit engine_stopped = 1'b1;
   bit window_open = 1'b0;
   longint intake_stalls = 0;
+  longint in_flight_sum = 0;
   int reads_submitted = 0;
   int first_beats_accepted = 0;
   int reads_completed = 0;
@@ -314,6 +315,8 @@ module kse_tb;
       intake_stalls++;
     if (s_axis_tvalid && s_axis_tready)
       accept_beat();
+    if (window_open)
+      in_flight_sum += first_beats_accepted - reads_completed;
     if (abandon_read) begin
       current_read = null;
       abandon_read = 1'b0;
@@ -657,8 +660,14 @@ module kse_tb;
   endtask
 
   // Sustained 150-base reads from the targets
+  // The window opens once all 32 tags are in use, which takes about 700 reads in revision 2, and closes while
+  // 200 reads are still queued. Loading at the power run's 10 ns pclk takes about 160,000 cycles, hence the
+  // watchdog.
   task automatic test_workload();
-    int reads = 360;
+    int reads = 3000;
+    int first_read = 800;
+    int last_read = 2800;
+    int start_in_flight;
     longint start_cycle;
     longint start_kmers;
     realtime start_time;
@@ -666,20 +675,22 @@ module kse_tb;
     longint end_kmers;
     realtime end_time;
     real rate;
+    real mean_in_flight;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
     start_with_targets(8, 165);
     ready_percent = 92;
     ready_stretch = 3;
     for (int i = 0; i < reads; i++)
       submit(target_read(150));
 
-    wait_accepted(reads / 5);
+    wait_accepted(first_read);
     start_cycle = cycle;
     start_kmers = kmers_accepted;
     start_time = $realtime;
+    start_in_flight = first_beats_accepted - reads_completed;
     window_open = 1'b1;
-    wait_accepted(4 * reads / 5);
+    wait_accepted(last_read);
     window_open = 1'b0;
     end_cycle = cycle;
     end_kmers = kmers_accepted;
@@ -687,10 +698,14 @@ module kse_tb;
     wait_results();
 
     rate = real'(end_kmers - start_kmers) / real'(end_cycle - start_cycle);
+    mean_in_flight = real'(in_flight_sum) / real'(end_cycle - start_cycle);
     $display("FIGURE kmers_per_cycle %0.2f", rate);
     $display("FIGURE window_start_ns %0.1f", start_time);
     $display("FIGURE window_end_ns %0.1f", end_time);
+    $display("FIGURE reads_in_flight %0.2f", mean_in_flight);
     note($sformatf("intake stalled in %0d of %0d window cycles", intake_stalls, end_cycle - start_cycle));
+    if (start_in_flight < TAGS)
+      note($sformatf("%0d reads in flight as the window opened, fewer than the %0d tags", start_in_flight, TAGS));
     if (rate < 11.0)
       note($sformatf("sustained rate %0.2f k-mers per cycle is below the 11.0 target", rate));
   endtask
@@ -1805,6 +1820,93 @@ module kse_tb;
                          burst[i].number, burst[i].result_end_cycle - burst[i-1].result_end_cycle, burst[i-1].number));
       wait_cycles(10);
     end
+
+    // The short-read test runs here because the bench already has the twelve runs that sign-off allows
+    test_short_reads();
+  endtask
+
+  // Sends the reads back to back and returns the mean spacing of their last result beats, leaving out the
+  // first 40 while the tags fill. With a limit, any read that ends more than limit cycles after the one before
+  // it fails.
+  task automatic result_spacing(input string what, input read_item reads[$], input int limit, output real spacing);
+    localparam int SETTLE = 40;
+    read_item sent[$];
+    int late = 0;
+    int widest = 0;
+
+    foreach (reads[i]) begin
+      submit(reads[i]);
+      sent.push_back(last_submitted);
+    end
+    wait_results();
+
+    for (int i = SETTLE + 1; i < sent.size(); i++) begin
+      int gap = int'(sent[i].result_end_cycle - sent[i-1].result_end_cycle);
+      widest = gap > widest ? gap : widest;
+      if (limit > 0 && gap > limit)
+        late++;
+    end
+    spacing = real'(sent[sent.size()-1].result_end_cycle - sent[SETTLE].result_end_cycle)
+            / real'(sent.size() - 1 - SETTLE);
+    note($sformatf("%s: one read every %0.2f cycles over reads %0d to %0d, widest gap %0d", what, spacing, SETTLE,
+                   sent.size() - 1, widest));
+    if (late != 0)
+      fail($sformatf("%s: one read every %0.2f cycles, %0d of %0d reads ended over %0d cycles after the previous",
+                     what, spacing, late, sent.size() - 1 - SETTLE, limit));
+  endtask
+
+  // One-beat reads at the result port's rate
+  // Each read leaves four result beats, so with m_axis_tready held high, reads whose k-mers all miss, or that
+  // have none, must end exactly one every 4 cycles once the tags are in use. A read whose k-mer hits also waits
+  // for a counter read in its drain, so its rate is only measured.
+  task automatic test_short_reads();
+    localparam int READS = 300;
+    read_item reads[$];
+    read_item item;
+    real spacing;
+
+    power_on_reset();
+    forget_reads();
+    clear_tables();
+    random_positions();
+    set_positions();
+    set_run(1'b1);
+    ready_forced = 1'b1;
+    ready_forced_value = 1'b1;
+    valid_percent = 100;
+
+    // Empty table
+    repeat (READS)
+      reads.push_back(random_read(16));
+    result_spacing("16-base reads on an empty table", reads, 4, spacing);
+    reads.delete();
+    repeat (READS)
+      reads.push_back(random_read(rng.pick(1, 15)));
+    result_spacing("reads of 1 to 15 bases", reads, 4, spacing);
+
+    // Loaded table
+    set_run(1'b0);
+    wait_idle();
+    make_targets(4, 100);
+    load_tables();
+    set_run(1'b1);
+    reads.delete();
+    repeat (READS) begin
+      do
+        item = random_read(16);
+      while (model.lookup(item.kmer(0)) != 0);
+      reads.push_back(item);
+    end
+    result_spacing("16-base reads that miss a loaded table", reads, 4, spacing);
+    reads.delete();
+    repeat (READS) begin
+      do
+        item = target_read(16);
+      while (model.lookup(item.kmer(0)) == 0);
+      reads.push_back(item);
+    end
+    result_spacing("16-base reads that hit", reads, 0, spacing);
+    $display("FIGURE short_read_hit_cycles %0.2f", spacing);
   endtask
 
   // A read alternating two bases
@@ -2144,6 +2246,7 @@ module kse_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "config": test_config();
+      "short_reads": test_short_reads();
       "latency": test_latency();
       "random": test_random();
       "hotspot": test_hotspot();
