@@ -73,8 +73,10 @@ ci-early: $(foreach level,$(LEVELS),early-$(level)) ci-floorplan
 ci-floorplan: ci-flow
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_bank --def $(KSE_EARLY_kse_bank)
 
+# The crossing's reset sweeps run at 100 ps in CI, and at the checks' 2 ps with make checks.
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case check-spares-case
+	$(MAKE) --no-print-directory -j 6 ci-signoff ci-early check-dont-use-case check-spares-case check-apb-reset-case
+	$(MAKE) --no-print-directory check-apb-reset KSE_APB_STEP_PS=100
 
 # Layout checks of the project's own, on each level's latest layout. Every check runs, and the target fails
 # if any of them failed.

@@ -3,7 +3,7 @@
 // An access is held in address, data and direction registers while a request level goes to the core, which answers
 // with an acknowledge level and a held response. The access ends when the synchronized acknowledge rises, and the
 // request then falls. A new request waits for the acknowledge to fall. While the core is in reset, or when it enters
-// reset during an access, the access ends at once with pslverr.
+// reset during an access that the core has not yet answered, the access ends with pslverr.
 module kse_apb (
   input  logic pclk,
   input  logic apb_rst_n,
@@ -32,15 +32,22 @@ module kse_apb (
 );
 
   logic acknowledge_seen;
+  logic core_state;
   logic core_running;
   logic ready;
   logic access;
   logic waiting;
 
   // Synchronizers
-  // The core state chain is cleared by the core's reset pin, so a core reset shows here at once and not only
-  // after the core clock has moved it through the reset flop.
-  kse_sync u_acknowledge_sync (
+  // Each chain is set or cleared by a reset pin, at any moment of a pclk cycle, and the flops that read it are
+  // not reset at that moment. The APB reset pin sets the acknowledge chain, which can then only stop an access
+  // from starting or end one that the pin holds without apb_pready. The core state chain is cleared by the core's
+  // reset pin, so a core reset reaches the APB side without waiting for the core clock to move it through the
+  // reset flop. Only core_running reads that chain: one further pclk stage that the pin does not clear, from
+  // which every flop that decides the end of an access takes one clean level of the core's state.
+  kse_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
     .clk (pclk),
     .rst_n (apb_pin_rst_n),
     .d (acknowledge),
@@ -51,8 +58,13 @@ module kse_apb (
     .clk (pclk),
     .rst_n (core_pin_rst_n),
     .d (core_rst_n),
-    .q (core_running)
+    .q (core_state)
   );
+
+  // No reset: it follows core_state on every edge, and no flop reads it while the APB side is in reset.
+  always_ff @(posedge pclk) begin
+    core_running <= core_state;
+  end
 
   // Access phases
   // The ready flop is qualified by the APB reset pin, so no access completes at the first edge of an APB reset,
@@ -93,9 +105,10 @@ module kse_apb (
 
   // Held request
   // These registers have no reset, because the core may still act on a request that it saw before an APB
-  // reset dropped it.
+  // reset dropped it. They load in every setup cycle until the request rises and then hold, so no reset pin
+  // reaches their enable and the request never rises with some bits of an access loaded and others not.
   always_ff @(posedge pclk) begin
-    if (!waiting && access && core_running && !acknowledge_seen) begin
+    if (!waiting && access) begin
       request_addr <= apb_paddr;
       request_wdata <= apb_pwdata;
       request_write <= apb_pwrite;

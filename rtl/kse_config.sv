@@ -153,13 +153,21 @@ module kse_config
 
   assign issue_clear = issue_table & (command_op == CFG_OP_CLEAR);
 
+  // Held response
+  // No reset, because the APB side may already have seen the acknowledge when a core reset comes, and then
+  // reads the response after the reset has begun.
+  always_ff @(posedge clk) begin
+    if (act) begin
+      response_rdata <= request_write ? '0 : read_value;
+      response_error <= refuse;
+    end
+  end
+
   // Handshake and registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
       run <= 1'b0;
       intake_run <= 1'b0;
       position_p1 <= '0;
@@ -186,8 +194,6 @@ module kse_config
       if (act) begin
         armed <= 1'b0;
         acknowledge <= ~issue_table | issue_clear;
-        response_rdata <= request_write ? '0 : read_value;
-        response_error <= refuse;
       end
 
       // The intake keeps a copy of run beside the stream pins, since run steers its ready in the same cycle

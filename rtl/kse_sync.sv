@@ -1,5 +1,7 @@
-// Two-flop synchronizer
-module kse_sync (
+// Two-flop synchronizer, cleared to RESET_VALUE by rst_n
+module kse_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -10,8 +12,8 @@ module kse_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage <= 1'b0;
-      q <= 1'b0;
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       first_stage <= d;
       q <= first_stage;

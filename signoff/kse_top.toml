@@ -52,19 +52,19 @@ from = ["rst_n"]
 to = ["u_intake.*", "u_tag_tracker.*", "u_result.*"]
 reason = "the reset pin closes both streams at the ports; the registers behind them are in reset while it is low"
 
-# The APB side's two synchronizers are cleared by the reset pins themselves, so that an APB reset drops a
-# seen acknowledge at once and a core reset shows on the APB side at once.
+# The APB side's two synchronizers are set or cleared by the reset pins themselves. The pins change them at any
+# moment of a pclk cycle, so nothing reads them that a change between two flops' capture windows could split.
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
 to = ["u_apb.u_acknowledge_sync.*"]
-reason = "the APB reset pin clears the acknowledge synchronizer with the APB side, which is in reset while it is low"
+reason = "the APB reset pin sets both stages of the acknowledge synchronizer, which can then only keep a request from rising or end an access while apb_pready is held at 0 by the pin, and the APB side is in reset from the next pclk edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_apb.u_core_state_sync.*"]
-reason = "the core reset pin clears the core state synchronizer, so an access during a core reset ends at once with pslverr"
+reason = "the core reset pin clears both stages of the core state synchronizer, and only u_apb.core_running reads them, one pclk stage that the pin does not clear, so every flop that ends an access takes one level of the core state"
 
 [[crossing]]
 scheme = "other"
