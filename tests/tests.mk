@@ -173,21 +173,22 @@ check-flat-timing-rev2:
 	  KSE_FLAT_SPEF_kse_fabric=$(KSE_FLAT_RUNS)/kse_fabric-rev2/parasitics/SS.spef
 
 # APB crossing against the reset pins
-# The crossing's gate netlist runs with every cell output delayed as the slow corner gives it, while a reset
-# pin falls in steps of KSE_APB_STEP_PS across the five pclk cycles of a read and of a write. The bad case
+# The crossing's gate netlist runs with every cell output delayed as the slow corner's SDF gives it, while a reset
+# pin falls in steps of KSE_APB_STEP_PS across the cycles of a read and of a write, after an idle cycle and
+# straight after another access (-next), while that access's acknowledge is still falling. The bad case
 # holds the APB side and configuration registers as they were before the crossing read the pins through a
 # pclk stage, and must fail under a core reset.
 KSE_APB_ROOT := $(KSE_CHECKS_ROOT)/tests/apb_reset
 KSE_APB_BUILD := $(KSE_CHECKS_BUILD)/apb_reset
 KSE_APB_STEP_PS ?= 2
 KSE_APB_CASE_STEP_PS ?= 100
-KSE_APB_SWEEP_PS := 50000
+KSE_APB_SWEEP_PS := 60000
 KSE_APB_LIBS := $(call kse_slow_libs,kse_top)
 KSE_APB_UNITS_design := $(KSE_CHECKS_ROOT)/rtl/kse_apb.sv $(KSE_CHECKS_ROOT)/rtl/kse_config.sv
 KSE_APB_UNITS_case := $(KSE_CHECKS_ROOT)/tests/cases/apb_reset/kse_apb.sv $(KSE_CHECKS_ROOT)/tests/cases/apb_reset/kse_config.sv
 kse_apb_rtl = $(addprefix $(KSE_CHECKS_ROOT)/rtl/,kse_pkg.sv kse_sync.sv kse_reset_sync.sv) $(KSE_APB_UNITS_$(1)) \
   $(KSE_APB_ROOT)/kse_apb_crossing.sv
-KSE_APB_TRIALS := core-write core-read apb-write apb-read
+KSE_APB_TRIALS := $(foreach kind,core apb,$(foreach direction,write read,$(kind)-$(direction) $(kind)-$(direction)-next))
 
 # Netlist and simulation of one variant: $(1) design or case
 define kse_apb_rules
@@ -196,38 +197,38 @@ $(KSE_APB_BUILD)/$(1)/delayed.v: $(call kse_apb_rtl,$(1)) $(KSE_APB_ROOT)/synth.
 	mkdir -p $$(@D)
 	KSE_APB_DIR=$$(@D) KSE_CELL_LIBS='$(KSE_APB_LIBS)' KSE_APB_RTL='$(call kse_apb_rtl,$(1))' \
 	  KSE_APB_SDC=$(KSE_APB_ROOT)/kse_apb_crossing.sdc \
-	  gatesyn $(KSE_APB_ROOT)/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
+	  $(KSE_SYNTH_EXE) $(KSE_APB_ROOT)/synth.tcl > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
 	rm -f $$(@D)/kse_apb_crossing.sdf
 	KSE_CELL_LIBS='$(KSE_APB_LIBS)' KSE_APB_NETLIST=$$(@D)/kse_apb_crossing.v KSE_APB_SDC=$(KSE_APB_ROOT)/kse_apb_crossing.sdc \
-	  KSE_APB_SDF=$$(@D)/kse_apb_crossing.sdf sta -exit $(KSE_APB_ROOT)/write_sdf.tcl > $$(@D)/sdf.log 2>&1 \
+	  KSE_APB_SDF=$$(@D)/kse_apb_crossing.sdf $(kse_check_layout) $(KSE_APB_ROOT)/write_sdf.tcl > $$(@D)/sdf.log 2>&1 \
 	  || { tail -n 20 $$(@D)/sdf.log; exit 1; }
 	python3 $(KSE_APB_ROOT)/delay_netlist.py $$(@D)/kse_apb_crossing.v $$(@D)/kse_apb_crossing.sdf $$@
 
-$(KSE_APB_BUILD)/$(1)/sim.vvp: $(KSE_APB_BUILD)/$(1)/delayed.v $(KSE_APB_ROOT)/kse_apb_reset_tb.sv $(KSE_SCAN_MODEL_FILES)
-	iverilog -g2012 -gno-specify -s kse_apb_reset_tb -o $$@ $(KSE_APB_ROOT)/kse_apb_reset_tb.sv $$< \
-	  $(KSE_SCAN_MODEL_FILES) > $$(@D)/compile.log 2>&1 || { grep -i 'error\|sorry' $$(@D)/compile.log | head -n 20; exit 1; }
+$(KSE_APB_BUILD)/$(1)/files.f: $(KSE_APB_BUILD)/$(1)/delayed.v $(KSE_APB_ROOT)/kse_apb_reset_tb.sv $(KSE_SCAN_MODEL_FILES)
+	$$(call kse_file_list,$(KSE_APB_ROOT)/kse_apb_reset_tb.sv $$< $(KSE_SCAN_MODEL_FILES))
 endef
 
 $(foreach variant,design case,$(eval $(call kse_apb_rules,$(variant))))
 
-# One sweep: $(1) variant, $(2) core or apb, $(3) write or read, $(4) step. It passes only on its RESULT line
-# with no failure.
-kse_apb_sweep = cd $(KSE_APB_BUILD)/$(1) && vvp -n sim.vvp +kind=$(2) +dir=$(3) +start_ps=0 \
-  +stop_ps=$(KSE_APB_SWEEP_PS) +step_ps=$(4) > $(2)-$(3).log 2>&1; \
-  status=$$?; grep -m 10 '^FAIL' $(2)-$(3).log; grep '^RESULT\|^reference' $(2)-$(3).log || tail -n 5 $(2)-$(3).log; \
-  test $$status -eq 0 && grep -q '^RESULT .*, 0 failures,' $(2)-$(3).log
+# One sweep: $(1) variant, $(2) core or apb, $(3) write or read, $(4) step, $(5) next or empty. It passes only
+# on its RESULT line with no failure.
+kse_apb_log = $(2)-$(3)$(if $(5),-$(5)).log
+kse_apb_sweep = cd $(KSE_APB_BUILD)/$(1) && $(KSE_SIM_EXE) sim -f files.f --top kse_apb_reset_tb -nospecify \
+  +kind=$(2) +dir=$(3) $(if $(5),+$(5)) +start_ps=0 +stop_ps=$(KSE_APB_SWEEP_PS) +step_ps=$(4) > $(kse_apb_log) 2>&1; \
+  status=$$?; grep -m 10 '^FAIL' $(kse_apb_log); grep '^RESULT\|^reference' $(kse_apb_log) || tail -n 5 $(kse_apb_log); \
+  test $$status -eq 0 && grep -q '^RESULT .*, 0 failures,' $(kse_apb_log)
 
 .PHONY: check-apb-reset check-apb-reset-case $(foreach trial,$(KSE_APB_TRIALS),check-apb-reset-$(trial))
-$(foreach trial,$(KSE_APB_TRIALS),check-apb-reset-$(trial)): check-apb-reset-%: $(KSE_APB_BUILD)/design/sim.vvp
-	$(call kse_apb_sweep,design,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(KSE_APB_STEP_PS))
+$(foreach trial,$(KSE_APB_TRIALS),check-apb-reset-$(trial)): check-apb-reset-%: $(KSE_APB_BUILD)/design/files.f
+	$(call kse_apb_sweep,design,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(KSE_APB_STEP_PS),$(word 3,$(subst -, ,$*)))
 
 check-apb-reset:
 	$(MAKE) --no-print-directory -k -j 4 $(foreach trial,$(KSE_APB_TRIALS),check-apb-reset-$(trial))
 
 # The bad case must end its core-reset sweeps with failures, and not by a crash or a missing verdict
-check-apb-reset-case: $(KSE_APB_BUILD)/case/sim.vvp
+check-apb-reset-case: $(KSE_APB_BUILD)/case/files.f
 	for direction in write read; do \
-	  ( $(call kse_apb_sweep,case,core,$$direction,$(KSE_APB_CASE_STEP_PS)) ) && { echo "bad case passed"; exit 1; }; \
+	  ( $(call kse_apb_sweep,case,core,$$direction,$(KSE_APB_CASE_STEP_PS),) ) && { echo "bad case passed"; exit 1; }; \
 	  grep -q '^RESULT .*, [1-9][0-9]* failures,' $(KSE_APB_BUILD)/case/core-$$direction.log || exit 1; \
 	  echo "core reset during a $$direction failed on the bad case, as it must"; \
 	done

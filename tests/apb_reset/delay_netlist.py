@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Give every cell output of a gate netlist its delay from an SDF file, as a delayed assign."""
 
-# The simulator reads neither the SDF conditions nor the kit models' conditional paths, so the models run with
-# zero delay and each output takes the largest rise and fall delay of any of its cell's arcs.
+# The kit's models have conditional paths that a simulator matches to the SDF's conditions poorly, so the models
+# run with zero delay and each output takes the largest rise and fall delay of any of its cell's arcs.
 
 import argparse
 import re

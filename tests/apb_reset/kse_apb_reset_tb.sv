@@ -51,6 +51,7 @@ module kse_apb_reset_tb;
   int stop_ps = 50000;
   int step_ps = 2;
   string sdf = "";
+  bit next_access = 1'b0;
 
   initial begin
     string direction = "write";
@@ -59,6 +60,7 @@ module kse_apb_reset_tb;
     void'($value$plusargs("start_ps=%d", start_ps));
     void'($value$plusargs("stop_ps=%d", stop_ps));
     void'($value$plusargs("step_ps=%d", step_ps));
+    next_access = $test$plusargs("next");
     if ($value$plusargs("sdf=%s", sdf))
       $sdf_annotate(sdf, dut);
     write_access = direction == "write";
@@ -157,7 +159,8 @@ module kse_apb_reset_tb;
   task automatic fail(int offset_ps, string message);
     failures++;
     if (failures <= 20)
-      $display("FAIL %s %s offset %0d ps: %s", kind, write_access ? "write" : "read", offset_ps, message);
+      $display("FAIL %s %s%s offset %0d ps: %s", kind, write_access ? "write" : "read", next_access ? " next" : "",
+               offset_ps, message);
   endtask
 
   task automatic trial(int offset_ps);
@@ -171,7 +174,10 @@ module kse_apb_reset_tb;
     if (!ended || error || position !== VALUE_A)
       $fatal(1, "setup write of POSITION failed");
 
-    @(posedge pclk);
+    // With +next the access under test follows the setup write without an idle cycle, while the write's
+    // acknowledge is still falling
+    if (!next_access)
+      @(posedge pclk);
     fall = $realtime + offset_ps / 1000.0;
     completions = 0;
     outside_phase = 1'b0;
@@ -192,7 +198,8 @@ module kse_apb_reset_tb;
         end
       end
       begin
-        #1;
+        if (!next_access)
+          #1;
         if (presetn)
           access(write_access, VALUE_B, error, rdata, ended);
       end
@@ -255,10 +262,13 @@ module kse_apb_reset_tb;
     // The sweep must reach past the end of an undisturbed access
     power_on();
     access(1'b1, VALUE_A, error, rdata, ended);
-    @(posedge pclk);
+    if (!next_access)
+      @(posedge pclk);
     fork
       begin
-        #1 access(write_access, VALUE_B, error, rdata, ended);
+        if (!next_access)
+          #1;
+        access(write_access, VALUE_B, error, rdata, ended);
       end
       begin
         while (!(apb_pready === 1'b1 && apb_psel)) begin
@@ -276,8 +286,8 @@ module kse_apb_reset_tb;
     for (int offset = start_ps; offset <= stop_ps; offset += step_ps)
       trial(offset);
 
-    $display("RESULT %s %s: %0d trials, %0d failures, %0d ended with pslverr, %0d without",
-             kind, write_access ? "write" : "read", trials, failures, error_ends, normal_ends);
+    $display("RESULT %s %s%s: %0d trials, %0d failures, %0d ended with pslverr, %0d without",
+             kind, write_access ? "write" : "read", next_access ? " next" : "", trials, failures, error_ends, normal_ends);
     if (failures != 0)
       $fatal(1, "%0d trials failed", failures);
     $finish;

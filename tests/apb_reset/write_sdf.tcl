@@ -8,4 +8,4 @@ read_sdc $env(KSE_APB_SDC)
 
 # The asynchronous clear and set are the arcs under test, and the tool times them only when asked
 set sta_preset_clear_arcs_enabled 1
-write_sdf -digits 4 $env(KSE_APB_SDF)
+write_sdf -digits 4 -compute_unused_arcs $env(KSE_APB_SDF)
