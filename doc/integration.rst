@@ -330,9 +330,9 @@ After the reset ``CTRL.run`` is 0, so no read is taken until software sets it.
 
 The APB side follows the same sequence on ``pclk``, and ``apb_pready`` is held
 0 by the ``presetn`` pin from the moment it falls. ``presetn`` must stay low
-for at least one ``pclk`` period. An APB access that starts as the core leaves
-reset may end with ``apb_pslverr`` for up to four ``pclk`` cycles after
-``rst_n`` rises. In the shift mode (``test_mode`` = 1) the pins bypass the
+for at least one ``pclk`` period. An APB access whose setup phase falls on
+one of the first five ``pclk`` edges after ``rst_n`` rises may end with
+``apb_pslverr``. In the shift mode (``test_mode`` = 1) the pins bypass the
 synchronizers and drive the reset trees directly.
 
 The SDCs bound the reset pins instead of timing them against a clock edge.

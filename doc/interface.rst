@@ -55,8 +55,10 @@ Read stream
 A beat moves at a rising edge of ``clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both 1. The first beat after reset and the first beat
 after a beat with ``s_axis_tlast`` = 1 start a new read. Every beat of a read
-except its last must carry 32 bases (``s_axis_tuser`` = 31). Bits of
-``s_axis_tdata`` above the valid bases are ignored.
+except its last must carry 32 bases (``s_axis_tuser`` = 31). The engine
+takes every beat but the last as 32 bases, whatever ``s_axis_tuser`` says. On
+a read's last beat the bits of ``s_axis_tdata`` above the valid bases are
+ignored.
 
 ``s_axis_tready`` is 0 while ``CTRL.run`` is 0, while the next beat would
 start a read and no tag is free, and while the intake register still holds a
@@ -88,6 +90,12 @@ or read holds ``apb_pready`` low until the command is done in the bank. When
 ``apb_pslverr`` is 1, ``apb_prdata`` is 0 and the access changed nothing. The
 one exception is a core reset during the access, described under Where
 requests meet. Unused register bits read as 0 and are ignored on write.
+
+``pclk`` may stop between accesses, with ``apb_psel`` at 0. The APB side sees
+a core reset and its end only on its own edges. After a core reset that
+ended while ``pclk`` was stopped, an access whose setup phase falls on the
+second or third ``pclk`` edge after the restart ends with ``apb_pslverr``
+and no effect, and later accesses are served.
 
 Registers
 =========
@@ -189,9 +197,11 @@ read replaces it with the word read.
 A write (op 1) stores ``{TABLE_DATA_HI, TABLE_DATA_LO}`` at the addressed
 bucket, and its access ends when the macro has been written. A read (op 2)
 loads the addressed word into the two data registers before its access ends.
-A clear (op 3) ignores the address fields, ends its access at once, and sets
-``STATUS.busy`` for the 256 cycles in which every bucket of every bank is
-written with zeros. A clear leaves the data registers as they were.
+A clear (op 3) ignores the address fields and ends its access at once. Every
+bank then writes its 256 buckets with zeros. ``STATUS.busy`` rises when the
+core takes the command, before the access ends, and falls 261 ``clk`` cycles
+later, once all four banks have reported their buckets written. A clear
+leaves the data registers as they were.
 
 .. table:: Refused accesses (``apb_pslverr`` = 1, nothing changes)
 
@@ -376,16 +386,19 @@ resource. Where the order is free, the table says so.
    * - The core enters reset during an APB access
      - Ends with ``apb_pslverr``. Registers are at reset values anyway. A
        table write may or may not have reached the SRAM, and a clear stops
-       with the tables partly cleared, so software repeats either.
+       with the tables partly cleared, so software repeats either. An access
+       that the core had already answered, with its acknowledge crossing
+       back, ends normally instead, its effect made before the reset and a
+       read returning the register's value.
    * - An APB access that starts as the core leaves reset
-     - Until the APB side has seen the core leave reset, at most four
-       ``pclk`` cycles after ``rst_n`` rises, the access may end with
-       ``apb_pslverr`` and no effect. Which outcome occurs is free. Later
-       accesses complete.
-   * - ``presetn`` asserted during an APB access
+     - An access whose setup phase falls on one of the first five ``pclk``
+       edges after ``rst_n`` rises may end with ``apb_pslverr`` and no
+       effect. Which outcome occurs is free. Later accesses complete.
+   * - ``presetn`` asserted during an APB access that started before it
      - The access is abandoned with no ``apb_pready``. An effect the core had
        already made stays, and the reset itself changes no core register.
-   * - An APB access that starts as the APB side leaves reset
+   * - An APB access that starts as the APB side leaves reset, its setup
+       phase included if it begins while ``presetn`` is still low
      - ``apb_pready`` stays 0 until the APB side has left reset, then the
        access is served normally.
 

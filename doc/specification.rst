@@ -80,9 +80,11 @@ A beat carries up to 32 bases. Base i of the beat sits in
 and the valid bases are always the low ones (bases 0 to n-1). ``s_axis_tlast``
 marks the read's last beat. Every beat of a read except its last must carry 32
 bases, because a lane builds the first k-mers of a beat from the last 15 bases
-of the previous beat. The engine does not check this. If a sender breaks it,
-the counts below still hold, but the k-mers that span the short beat are not
-defined.
+of the previous beat. The engine reads ``s_axis_tuser`` only on a read's last
+beat and takes every other beat as 32 bases, whatever ``s_axis_tuser`` says, so
+its k-mers come from all 64 bits of ``s_axis_tdata``. One read of four beats
+with ``s_axis_tuser`` = 8, 22, 7 and 21 thus yields 17 + 32 + 32 + 22 = 103
+k-mers.
 
 A k-mer is 16 consecutive bases, packed the same way, so ``kmer[2i+1:2i]``
 is base i of the k-mer and base 0 is its earliest base. The first k-mer of a read
@@ -273,9 +275,10 @@ A bucket is one address of the sub-bank's two ``fakeram_256x64`` macros. Macro
    =======  =========================
    [19:0]   remainder
    [23:20]  class, 0 for an empty way
-   [31:24]  zero
+   [31:24]  unused
    =======  =========================
 
+Lookups ignore bits [31:24], and a table read returns them as written.
 A way matches when its class is not 0 and its remainder equals R. The lowest
 matching way wins, and a k-mer with no matching way is a miss. The class test
 matters, because an empty way would otherwise match a remainder of zero. If
@@ -478,7 +481,9 @@ The engine can take at most 16 k-mers a cycle, one per lane, and count at most
 sub-banks at random, and contention in both router stages keeps the sustained
 rate below 16. The specification asks for 11 k-mers a cycle on 150-base reads
 with balanced bases, each read drawn from one target, so each sub-bank is busy
-about 11 cycles in 16.
+about 11 cycles in 16. The figure is the sustained rate once all 32 tags are
+in use, on traffic whose busiest sub-bank takes at most 7% of the k-mers
+(6.25% is exact balance).
 
 The credit loops set the least useful buffer depth. From the pipeline table, a
 stage-one grant at edge 4 writes the bank buffer at 5, the stage-two grant
@@ -510,9 +515,14 @@ Workload throughput and buffer depth, section Drain wait, has the full set.
 The other interfaces have room. At 11 k-mers a cycle a 150-base read finishes
 every 135/11 = 12.3 cycles. It needs 5 intake beats and 4 result beats in that
 time, so ``s_axis_`` is busy 41% of cycles and ``m_axis_`` 33%. The 32 tags
-stall the intake only if a read stays in flight longer than 32 x 12.3 = 394
-cycles. Reads of 16 bases are limited by their four result beats, to one read
-every 4 cycles.
+stall the intake once a read stays in flight longer than 32 x 12.3 = 394
+cycles. On the workload a read stays about 380 cycles, so the tags bind in
+part (Buffer depth). Reads of 16 bases that miss, and reads with no k-mer, are limited by
+their four result beats, to one read every 4 cycles. A 16-base read that hits
+leaves one every 4.46 cycles in both revisions, because its drain's beats keep
+word order, so the zero beats wait behind the counter read and nothing covers
+that read's latency. The ``latency`` run of the engine bench measures both
+(``short_read_hit_cycles`` in the record run of release 1.3).
 
 Buffer depth
 ------------
@@ -524,8 +534,8 @@ reads follow the specification's workload, each drawn from a target, with the
 lane credit used in the cycle it arrives and, for comparison, captured in a
 flop. A last column has one read in ten from no target, as the testbench's
 workload run drew them up to commit ffe00e4. The workload run
-(``+test=workload``) measures revision 1 over the middle 216 of its 360 reads,
-about 2,500 cycles, so it is noisier than the model's 80,000 cycles.
+(``+test=workload``) offers 3,000 reads and measures the sustained rate over
+reads 800 to 2,800, about 22,000 cycles, once all 32 tags are in use.
 
 .. table:: K-mers a cycle from the model with both credits used on arrival
 
@@ -538,14 +548,12 @@ about 2,500 cycles, so it is noisier than the model's 80,000 cycles.
    ============  ==========  ==========  ====================================
 
 The model figures are from ``make throughput`` on the model as committed with
-this document. At depth 6 the workload run of revision 1 gives 11.54
-(``bench_kmers_per_cycle`` of ``signoff run signoff/kse_top.toml --only
-design,bench`` at commit ffe00e4 with the workload drawing every read from a
-target), 0.06 k-mers a cycle below the model. Earlier runs gave 11.58 with
-every read from a target (the build by hand under Throughput), and 11.96 with
-one read in ten from no target (the same sign-off command at commit ffa5dcd),
-which is 0.26 below the model's last column. Revision 2 has not run on the
-RTL, because its allocator change is the ECO.
+this document. At depth 6 the workload run gives 11.25 k-mers a cycle in
+revision 1 and 11.24 in revision 2, with 31.75 reads in flight on average
+in both (``bench_kmers_per_cycle`` and
+``bench_reads_in_flight`` of the record run of release 1.3). That is about
+0.35 below the model. The intake waited with all 32 tags in use in about a
+third of the window's cycles, so the tags set part of the sustained rate.
 
 At depth 5 the model gives revision 2 only 11.08, which leaves no margin, and
 an ECO cannot add a buffer entry. ``BUFFER_DEPTH`` is therefore 6, where the
@@ -563,7 +571,9 @@ typical load runs as follows.
 
 #. Write ``CTRL.run`` = 0 and wait for ``STATUS.idle`` = 1.
 #. Write ``TABLE_CMD`` with op 3 to clear every table of every bank, and wait
-   for ``STATUS.busy`` = 0, which takes 256 cycles.
+   for ``STATUS.busy`` = 0. Busy rises when the core takes the command and
+   falls 261 ``clk`` cycles later, once all four banks have written their 256
+   buckets.
 #. Write ``POSITION``.
 #. For each bucket half, write ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, then
    ``TABLE_CMD`` with op 1. The access ends only when the macro is written.
@@ -617,7 +627,15 @@ level handshake with held data.
 
 The APB side also synchronizes the core's reset state, and ends an access
 with ``apb_pslverr`` while the core is in reset or when the core enters reset
-during the access.
+during the access before it has answered. The reset pins set or clear the APB
+side's two synchronizers at any moment of a ``pclk`` cycle, so no flop that
+decides the end of an access reads them directly. The core state passes
+through one more ``pclk`` flop (``core_running``), which the pin does not
+clear. ``presetn`` sets the acknowledge synchronizer, which can then only keep
+a request from rising, and the held request loads in every setup cycle until
+``req`` rises, with no reset in its enable. The core's held response has no
+reset, because an answered read may still be crossing back when a core reset
+begins.
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
 through ``kse_reset_sync``: three stages, and behind the third stage one
@@ -980,7 +998,7 @@ rule.
    Figure                                Revision 1    Revision 2
    ====================================  ============  ============
    model at depth 6, k-mers a cycle      11.60         11.57
-   workload run, k-mers a cycle          11.58         11.39
+   workload run, k-mers a cycle          11.25         11.24
    ``hot_bank``, worst extra wait of a   14            2
    final k-mer in the hot bank (cycles)
    ``hot_bank``, worst extra wait of     0             0
@@ -989,14 +1007,17 @@ rule.
    ====================================  ============  ============
 
 The model figures come from ``make throughput``. The workload figures are
-``bench_kmers_per_cycle`` of ``signoff run signoff/kse_top.toml --only
-design,bench`` and ``signoff/kse_top-rev2.toml`` at commit e86c066 with the
-revision-2 patches of ``eco/``. The ``hot_bank`` test runs each of 68 short
+``bench_kmers_per_cycle`` of the record run of release 1.3, revision 2 on the
+patched sources of ``eco/``. The ``hot_bank`` test runs each of 68 short
 reads once on an idle engine and once ahead of a 544-base read of one base
 that floods one bank, with each bank hot in turn. In revision 2 a final k-mer
 is qualified in every cycle, is granted within three cycles at stage one, and
 loses its row at the bank input at most once, so it must finish within four
-cycles of its idle time. Revision 1 misses that bound (52 of 64 reads over it,
+cycles of its idle time. That holds for a final k-mer for another sub-bank of
+the hot bank, which is the case that the bound and the ``hot_bank`` figures
+cover. A final k-mer for the flooded sub-bank itself waits behind the flood's
+flits of its own bank input (Routers), in both revisions, and has no bound.
+Revision 1 misses that bound (52 of 64 reads over it,
 from a run by hand with the same test), which is why the test is run on
 revision 2 only. The assertion counts each ``fwd_`` link's credits from
 ``fwd_valid`` and ``fwd_credit`` and fails when an output's last credit goes
