@@ -23,7 +23,7 @@ help:
 	@echo "make eco-LEVEL    the timing ECO on a routed level (the top's sign-off reads it)"
 	@echo "make views-LEVEL  abstract and timing views of kse_bank or kse_fabric for the top"
 	@echo "make routed-pictures-LEVEL  a small picture of the routed level"
-	@echo "make checks       the project's own checks: latency, reset, scan, flat timing, IR drop added"
+	@echo "make checks       the project's own checks: latency, reset, scan, flat timing, IR drop added, APB reset sweeps"
 	@echo "make pictures-LEVEL  a small picture of the placed level"
 	@echo "make early-LEVEL  sign-off's early constraint checks, as CI runs them"
 	@echo "make ci           the continuous-integration set"
@@ -107,7 +107,8 @@ layout-checks:
 	exit $$status
 
 # Revision 2's layouts, once they are built: the patched fabric keeps to its floorplan, utilization and scan
-# targets and holds cells of both syntheses, and both levels keep their spares in place and unconnected
+# targets and holds cells of both syntheses, both levels keep their spares in place and unconnected, and the
+# top's timing round added, moved or removed no cell
 layout-checks-rev2:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --level kse_fabric --def $(kse_rev2_results)/6_final.def
 	openroad -python -no_splash -exit scripts/check_spares.py --level kse_fabric --def $(kse_rev2_results)/6_final.def
@@ -117,10 +118,11 @@ layout-checks-rev2:
 	  --synth build/kse_fabric/synth/kse_fabric.v --synth build/rev2/kse_fabric/synth/kse_fabric.v
 	python3 scripts/check_dont_use.py --dont-use '$(KSE_DONT_USE)' --def $(kse_rev2_top_results)/6_final.def \
 	  --synth build/kse_top/synth/kse_top.v
+	python3 scripts/check_same_layout.py --start $(KSE_REV2_TOP_START)/6_final.def --final $(kse_rev2_top_results)/6_final.def
+	$(MAKE) --no-print-directory check-same-layout-case
 
-# The same-layout check compares two DEFs. It stood in for sign-off's frozen check of the revision-2 top while
-# that top's DEF equalled revision 1's, where the frozen check stops; it is run by hand now. Bad input: one
-# cell moved by 0.216 um. It passes only when the check fails on it.
+# Stand-in for sign-off's frozen check of the revision-2 top, which stops where that top's DEF equals revision
+# 1's (signoff/pending). Bad input: one cell moved by 0.216 um. It passes only when the check fails on it.
 check-same-layout-case:
 	python3 scripts/check_same_layout.py --start tests/cases/same_layout/start.def --final tests/cases/same_layout/moved.def; \
 	  test $$? -eq 1 && echo "the same-layout check failed on this case, as it must"

@@ -116,3 +116,35 @@ workload run printed the following.
 
 This is 0.04 below the build by hand at 61fc59f and 0.06 below the model, and it still meets the 11.0 goal.
 The intake was again stalled in more than half of the window, so the figure is the engine's own rate.
+
+The sustained window
+--------------------
+
+The workload run measured the goal over reads 72 to 288 of 360. Over those reads the tags in use were still
+climbing, so the figure read the ramp and not the sustained rate. Once all 32 tags are in use, the intake waits
+for free tags and the drain path sets the rate, which settles lower. The run now offers 3,000 reads and
+measures reads 800 to 2,800, and it prints the mean number of reads in flight over the window
+(``bench_reads_in_flight``), counted from the ports as first beats taken less results completed, with a note
+if fewer than 32 were in flight as the window opened.
+
+The first choice, reads 300 to 2,700, suited revision 1, which has 32 reads in flight from about read 275. In
+revision 2 only 22 were in flight at read 300, and 32 only from about read 725, so the window opens at read 800.
+
+.. table:: ``bench_kmers_per_cycle`` by window (``signoff run --only design,bench``, the bank join of release 1.3)
+
+   ======================================  ============  ============  ========================
+   window                                  revision 1    revision 2    mean reads in flight
+   ======================================  ============  ============  ========================
+   reads 72 to 288 of 360                  11.64         not run       not counted
+   reads 300 to 2,700 of 3,000             11.23         11.22         31.75 / 30.85
+   reads 800 to 2,700 of 3,000             not run       11.23         not counted
+   reads 800 to 2,800 of 3,000             11.25         11.24         31.75 / 31.75
+   ======================================  ============  ============  ========================
+
+The last row is the record run of release 1.3 (``make signoff SIGNOFF_FLAGS=--record`` in the working build,
+20:41 to 22:40 UTC on 2026-12-23), the rows above it runs of ``--only design,bench`` on the working tree. With
+``m_axis_tready`` held at 1 in a scratch copy of the testbench, reads 300 to 2,700 gave 11.25 in revision 1,
+so the bench's ready pattern (92%, stretches of 3) costs about 0.02. The sustained rate lies 0.35 below the
+model's 11.60 and 0.25 above the goal. The workload run's wall time rose from 2.3 s to 4.5 s in revision 1, and
+every bench still fits its 40 s. The intake waited with 32 reads in flight in about a third of the window's
+cycles (9,700 of 28,862 in revision 1 over reads 300 to 2,700).

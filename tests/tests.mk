@@ -1,4 +1,4 @@
-# Project checks: latency, four-state reset, scan shift and flat timing
+# Project checks: latency, four-state reset, scan shift, flat timing and the APB reset sweeps
 
 KSE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KSE_CHECKS_BUILD ?= $(KSE_CHECKS_ROOT)/build/checks
