@@ -80,7 +80,7 @@ Fixes
    ==================  ============================  ==========================================
 
 This release's sweeps ran in the record run of release 1.3 (``make checks`` within ``make signoff
-SIGNOFF_FLAGS=--record``, working build, 21:40 UTC on 2026-12-23). The bad case's sweeps ran by hand in its build folder at 3400e58 (``poppy sim`` with the check's own
+SIGNOFF_FLAGS=--record``, working build, 2026-12-23). The bad case's sweeps ran by hand in its build folder at 3400e58 (``poppy sim`` with the check's own
 arguments and ``+step_ps=2``).
 
 Not checked

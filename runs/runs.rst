@@ -980,6 +980,86 @@ macros). A dash means the stage did not produce the figure.
      - \-
      - 0
      - \-
+   * - record run of release 1.3, whole sign-off (SIGNOFF PASS)
+     - 5b223a9
+     - kse_bank
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 51.7%
+   * - record run of release 1.3, whole sign-off (SIGNOFF OPEN: ir, tool: row)
+     - 5b223a9
+     - kse_top
+     - GDS, sign-off
+     - +29.6
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
+   * - record run of release 1.3, whole sign-off (SIGNOFF FAIL: frozen and goals stop on a DEF equal to revision 1's)
+     - 5b223a9
+     - kse_top-rev2
+     - GDS, sign-off
+     - +28.5
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.3, whole sign-off at the release bars (SIGNOFF PASS)
+     - 79b2415
+     - kse_bank
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 51.7%
+   * - release run of release 1.3, whole sign-off at the release bars (SIGNOFF PASS)
+     - 79b2415
+     - kse_fabric
+     - GDS, sign-off
+     - +15.7
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.3, whole sign-off at the release bars (SIGNOFF FAIL: ir, tool: row)
+     - 79b2415
+     - kse_top
+     - GDS, sign-off
+     - +29.6
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.3, whole sign-off at the release bars (SIGNOFF PASS)
+     - 79b2415
+     - kse_fabric-rev2
+     - GDS, sign-off
+     - +8.2
+     - 0
+     - +8.6
+     - \-
+     - 0
+     - \-
+   * - release run of release 1.3, whole sign-off at the release bars (SIGNOFF FAIL: ir, frozen, goals, tool: rows)
+     - 79b2415
+     - kse_top-rev2
+     - GDS, sign-off
+     - +28.5
+     - 0
+     - +5.2
+     - \-
+     - 0
+     - \-
 
 The shift mode met setup with more than 4 ns to spare at every level and in every placement above. The top's
 rows move by up to 80 ps between runs with unchanged settings, because its own logic is placed in narrow

@@ -142,7 +142,7 @@ revision 2 only 22 were in flight at read 300, and 32 only from about read 725, 
    ======================================  ============  ============  ========================
 
 The last row is the record run of release 1.3 (``make signoff SIGNOFF_FLAGS=--record`` in the working build,
-20:41 to 22:40 UTC on 2026-12-23), the rows above it runs of ``--only design,bench`` on the working tree. With
+20:41 to 22:29 UTC on 2026-12-23), the rows above it runs of ``--only design,bench`` on the working tree. With
 ``m_axis_tready`` held at 1 in a scratch copy of the testbench, reads 300 to 2,700 gave 11.25 in revision 1,
 so the bench's ready pattern (92%, stretches of 3) costs about 0.02. The sustained rate lies 0.35 below the
 model's 11.60 and 0.25 above the goal. The workload run's wall time rose from 2.3 s to 4.5 s in revision 1, and
